@@ -14,7 +14,9 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Every stage to GDS and the hand-off views, the whole sign-off run, then the own checks
+# Every stage to GDS and the hand-off views, the whole sign-off run, then the own checks.
+# SIGNOFF_ARGS passes --record or --release to the sign-off run.
+SIGNOFF_ARGS ?=
 signoff: gds handoff
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff $(SIGNOFF_ARGS)
 	$(MAKE) checks NETLIST=$(BUILD)/6_final.v
