@@ -23,18 +23,31 @@ estimate_parasitics -global_routing
 set stage_name 5_1_global_route
 report_corners $stage_name $report_dir/${stage_name}_summary.txt
 
-# Repair slew, capacitance and long wires, then setup and hold, and route the changed nets again
-global_route -start_incremental
+# Repair slew, capacitance and long wires, then setup and hold, legalize and route the changed nets again. Repair
+# meets its margin on the session's wires, but legalizing its cells and routing their nets again took 33 ps of it
+# (run G4: +10.1 ps after repair, -22.7 ps after the reroute), so repeat the round on the new routes until setup at SS
+# is met with 3 ps to spare and hold at both corners is met, at most three rounds
+set slow_scene [sta::find_scene slow]
+set fast_scene [sta::find_scene fast]
 set start [clock seconds]
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
+for {set round 1} {$round <= 3} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 5
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $slow_scene max]]
+    set hold [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow_scene min]], \
+        [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]])}]
+    puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps, after %d s" $round $setup $hold \
+        [expr {[clock seconds] - $start}]]
+    if {$setup >= 3.0 && $hold >= 0.0} break
+}
 puts "repaired on the global routes in [expr {[clock seconds] - $start}] s"
-estimate_parasitics -global_routing
 set stage_name 5_1_global_route_repaired
 report_corners $stage_name $report_dir/${stage_name}_summary.txt
 report_corner_paths $report_dir/${stage_name}_paths.txt
