@@ -86,6 +86,45 @@ proc report_corner_paths {file_name} {
     sta::redirect_file_end
 }
 
+# Drive a leaf's far clock pins from buffers among them, one buffer for each group of pins within limit (dbu) of
+# the group's first pin, taken farthest from the leaf's driver first. One buffer for all far pins sat at their
+# centroid and served registers on both sides of the lanes, 160 um apart (84.1 ps of clock slew at TT in run SO3)
+proc split_clock_pins {pins driver_x driver_y limit prefix first} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set far {}
+    foreach pin $pins {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend far [list $pin $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set far [lsort -integer -decreasing -index 3 $far]
+    set index $first
+    while {[llength $far]} {
+        lassign [lindex $far 0] seed seed_x seed_y
+        set group {}
+        set rest {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $far {
+            lassign $entry pin x y
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= $limit} {
+                lappend group $pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            } else {
+                lappend rest $entry
+            }
+        }
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $group \
+            -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+        incr index
+        set far $rest
+    }
+    return [expr {$index - $first}]
+}
+
 # Return the clock pins of the registers on core-clock port paths
 proc port_register_clock_pins {} {
     set clock_pins {}

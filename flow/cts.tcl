@@ -92,7 +92,8 @@ detailed_placement
 puts "added $added macro clock buffers"
 
 # Split each leaf whose far registers stand more than 35 um from its driver: a lone register 67 um from its
-# cluster saw a 183 ps clock edge at TT after routing, against the 60 ps limit
+# cluster saw a 183 ps clock edge at TT after routing, against the 60 ps limit. The far registers are grouped,
+# each group within 35 um of its farthest register, and each group gets its own buffer
 set leaf_limit [expr {round(35.0 * $dbu)}]
 set clock_nets {}
 set nets [list [$block findNet clk] [$block findNet pclk]]
@@ -110,6 +111,7 @@ while {[llength $nets]} {
     }
 }
 set split 0
+set split_leaves 0
 foreach net $clock_nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
@@ -117,8 +119,6 @@ foreach net $clock_nets {
     set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set far {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT" || !([$iterm isClocked] || [[[$iterm getInst] getMaster] isBlock])} continue
         set box [[$iterm getInst] getBBox]
@@ -126,19 +126,16 @@ foreach net $clock_nets {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_limit} {
             lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
         }
     }
     if {![llength $far]} continue
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
-        -location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]] \
-        -buffer_name leaf_split_$split -net_name leaf_split_$split
-    puts [format "split %d far registers of %s" [llength $far] [$net getName]]
-    incr split
+    set added [split_clock_pins $far $driver_x $driver_y $leaf_limit leaf_split $split]
+    puts [format "split %d far registers of %s onto %d buffers" [llength $far] [$net getName] $added]
+    incr split $added
+    incr split_leaves
 }
 detailed_placement
-puts "split $split clock leaves"
+puts "split $split_leaves clock leaves onto $split buffers"
 
 # Trim the delay chains that the tree builder added where the registers behind a chain arrive late
 set_propagated_clock [all_clocks]

@@ -95,7 +95,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Split each clock leaf whose far sinks see a slow edge: drive them from a buffer placed among them
+# Split each clock leaf whose far sinks see a slow edge: drive them from buffers placed among them, one for each
+# group within 35 um
 set leaf_nets [dict create]
 foreach entry $slow_pins {
     set pin [get_pins [lindex $entry 0]]
@@ -104,30 +105,32 @@ foreach entry $slow_pins {
 }
 set split 0
 dict for {net_name pin_names} $leaf_nets {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach name $pin_names {
-        set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [expr {$sum_x / [llength $pin_names] / $dbu}]
-    set y [expr {$sum_y / [llength $pin_names] / $dbu}]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin_names] -location [list $x $y] \
-        -buffer_name clock_split_$split -net_name clock_split_$split
-    puts [format "split %d of the sinks of %s onto a buffer at %.1f %.1f um" [llength $pin_names] $net_name $x $y]
-    incr split
+    set box [[[[[sta::sta_to_db_pin [get_pins [lindex $pin_names 0]]] getNet] getFirstOutput] getInst] getBBox]
+    set added [split_clock_pins [get_pins $pin_names] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [expr {round(35.0 * $dbu)}] clock_split $split]
+    puts [format "split %d slow sinks of %s onto %d buffers" [llength $pin_names] $net_name $added]
+    incr split $added
 }
 
 # Keep the port registers near the mean clock arrival
 puts "moved [rehang_late_port_registers [expr {0.04 * $clock_period}]] late port registers off their leaf splits"
 
-# Repair slew and capacitance, then setup with margin for the reroute, then hold in function and shift
+# Repair slew and capacitance, then setup with margin for the reroute where setup at SS fails, then hold in
+# function and shift where hold fails at either corner. A route that meets timing is left as it is, since any
+# touched net costs a detailed route over the whole block (2,478 violations and 44 minutes in run E3)
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
+set hold_before [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}]
+puts [format "extracted route: setup %.1f ps at SS, hold %.1f ps" $setup_before $hold_before]
+if {$setup_before < 0.0} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+}
+if {$hold_before < 0.0} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+    repair_timing -hold -hold_margin 5
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+}
 
 # Legalize only the cells that the ECO added or resized: every other cell stays where the router saw it. Keep a
 # site free on each side of them, since a new cell abutting a register left its SE pin without an access point
