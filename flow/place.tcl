@@ -5,6 +5,27 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# Put each output port's buffer at the core's edge beside its pin, so that the port's own wire stays short: with
+# drivers 12 to 20 fF of wire from their pins, the timing model read the AXI address outputs 16 ps early at FF,
+# since a model counts an output's wire as a capacitance at its driver (run F2)
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$box xMin] + [$box xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "moved $moved output buffers beside their pins"
+
 # Repair slew, capacitance and fanout; lift the case analysis on scan_en meanwhile, since
 # repair skips a constant net and scan_en reaches every scan flop and clock gate
 estimate_parasitics -placement
