@@ -26,7 +26,9 @@ report_corners $stage_name $report_dir/${stage_name}_summary.txt
 # Repair slew, capacitance and long wires, then setup and hold, legalize and route the changed nets again. Repair
 # meets its margin on the session's wires, but legalizing its cells and routing their nets again took 33 ps of it
 # (run G4: +10.1 ps after repair, -22.7 ps after the reroute), so repeat the round on the new routes until setup at SS
-# is met with 3 ps to spare and hold at both corners is met, at most three rounds
+# is met with 8 ps to spare and hold at both corners is met, at most three rounds. The spare covers what
+# detailed routing changes: global route read setup within 1 ps of the extracted route in R2, but one round
+# ending at +3.2 ps leaves an ECO and a second detailed route to any endpoint that the router makes 4 ps slower
 set slow_scene [sta::find_scene slow]
 set fast_scene [sta::find_scene fast]
 set start [clock seconds]
@@ -45,7 +47,7 @@ for {set round 1} {$round <= 3} {incr round} {
         [sta::time_sta_ui [sta::worst_slack_scene $fast_scene min]])}]
     puts [format "repair round %d: setup %.1f ps at SS, hold %.1f ps, after %d s" $round $setup $hold \
         [expr {[clock seconds] - $start}]]
-    if {$setup >= 3.0 && $hold >= 0.0} break
+    if {$setup >= 8.0 && $hold >= 0.0} break
 }
 puts "repaired on the global routes in [expr {[clock seconds] - $start}] s"
 set stage_name 5_1_global_route_repaired

@@ -21,3 +21,7 @@ R2,2026-12-26,afcc68d,detailed route of G4,,,,0,0,,,"7,948 s at 10 threads (R1: 
 E3,2026-12-26,7d599c9,timing ECO on R2 (stopped),10.3,0.0,5.1,,,,,"repair on R2's extracted wires, before rerouting: 5 slow leaves split, 2 port registers hung back, 69 cells resized, 1 cloned, 28 hold buffers; 95 cells and 264 nets changed; DRT-1231 at u_lens_tracker.weight[9]_reg/SE after 11 minutes; the retry left 2,478 violations after 24.6 minutes and 1,647 after its second iteration; peak 34.3 GB; stopped to leave time for the sign-off run; record ""Closure"""
 F2,2026-12-26,7d599c9,final (from R2 without the ECO),-23.4,-140.5,-3.0,0,0,10772,77648,"FINAL_SOURCE=5_route; flow constraints at SS and FF; shift mode +33.4/+11.4 ps hold; no slew, capacitance or fanout violation; port registers 65.4 ps after the mean at SS; utilization 58.7%; record ""Closure"""
 SO3,2026-12-26,029f4f6,whole sign-off run on F2 with --record,-23.4,-140.5,-10.4,0,0,10772,77648,"signoff run signoff/yardang_lsc.toml -j 6 --record, 28 minutes; SIGNOFF OPEN: 25 passed, open slack, clocks and ir, each a row of signoff/pending (committed with it); power 95.521 mW; a first start was stopped after 15 minutes when its slack check showed shift-mode hold at the port register, which the pending list did not yet name; record ""Closure"""
+GT3,2026-12-26,79c5d72,global route trial on C3 (repair rounds until setup is met),6.7,,5.3,0,,,,"scratch run at 4 threads on C3's tree: round 1 reproduced G4 (+10.1 ps after repair, -22.7 ps after legalizing and rerouting); round 2 repaired 13 endpoints and ended at +6.7 ps setup at SS and +5.3 ps hold; 571 s of repair; adopted in 79c5d72; record ""Closure"""
+CT1,2026-12-26,79c5d72,clock tree trial on P2 (far sinks grouped within 35 um),-5.4,-9.0,-22.6,,,,,"scratch run at 4 threads: 149 leaves split onto 159 buffers (one each before), 4 port registers hung back; hold repair stopped with RSZ-0064 at -22.6 ps (SS) on u_pixel_stream.position1[11]_reg/SI, a shift path between two gated branches each behind a chain of 13 delay buffers; FF hold -17.0 ps; record ""Closure"""
+PT1,2026-12-26,9f7669f,placement trial on P2's scan netlist (output buffers beside their pins),-25.1,-269.4,9.9,,,,69979,"scratch run: 141 output-port buffers moved to the core edge beside their pins, max displacement 16.1 um; output ports 58.6 ps slack at SS; adopted in 5c68085"
+E4,2026-12-26,9f7669f,timing ECO trial on R2 (stopped before routing),,,,,,,,"extracted route -23.4 ps setup and -3.0 ps hold under the flow constraints; 5 slow leaves split onto 11 buffers (one each in E3); 94 cells and 244 nets changed; stopped before the detailed route to keep memory for the clean build"
