@@ -67,8 +67,10 @@ proc unroute_cell_nets {inst} {
     return $count
 }
 
-# Find the clock pins whose slew at SS stands for more than the 60 ps clock-pin limit at TT
-set clock_slew_limit 65.0
+# Find the clock pins whose slew at SS stands for more than the 60 ps clock-pin limit at TT. On R2 the slew at SS
+# was 1.41 times sign-off's at TT (118.6 ps against 84.1 ps at u_lane1.s1_pixel[14]_reg/CLK), so 75 ps at SS
+# stands for 53 ps at TT; the 65 ps used before sent pins of 46 ps at TT to an ECO and a reroute
+set clock_slew_limit 75.0
 proc slow_clock_pins {limit} {
     set pins {}
     foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "lib_pin_name == clk"]] {
