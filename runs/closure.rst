@@ -362,6 +362,81 @@ The hand-off power report (``make handoff-power``) gives 22.31 mW at full load w
 enabled, ratios of 30.1% and 13.0%, and a drop at 1.25 times full load of 2.42% on VDD and 2.37% on VSS
 against 3%, at the same row as sign-off's worst point.
 
+Third pass: ``make signoff`` from a clean checkout
+-------------------------------------------------
+
+Four causes found on the second pass were fixed before the clean build, each judged on a scratch run of one
+stage from the second pass's databases (runs GT3, CT1, PT1 and E4 of the run table):
+
+- **Repair rounds at global route.** G4's repair met its 10 ps margin on the session's wires (+10.1 ps), and
+  legalizing its cells and rerouting their nets took 32.8 ps of it (-22.7 ps). The stage now repeats the
+  round on the new routes until setup at SS has 8 ps to spare and hold is met at both corners, at most
+  three rounds. On C3's tree the second round repaired 13 endpoints and ended at +6.7 ps (GT3).
+- **Far clock sinks in groups.** The leaf split put all far registers of a leaf on one buffer at their
+  centroid. On F2 one such buffer, ``leaf_split_1185961``, drove six lane registers at x = 25 um and
+  x = 175 to 183 um, 160 um apart, which gave the 84.1 ps clock-pin slew at TT. The split now groups the
+  far registers, each group within 35 um of its farthest register, and gives each group its own buffer
+  (149 leaves onto 159 buffers in CT1). The ECO splits slow leaves the same way, from 75 ps at SS, which
+  stands for 53 ps at TT by R2's ratio of 1.41 (118.6 ps at SS against 84.1 ps at TT on the same pin).
+- **Output buffers at their pins.** Placement left each output port's buffer near its logic, 12 to 20 fF
+  of wire from the pin, and the timing model, which counts that wire as a capacitance at its driver,
+  read ``m_axi_araddr[11]`` 16 ps early at FF. Placement now puts each of the 141 output buffers at the
+  core's edge beside its pin (PT1: largest move in legalization 16.1 um, output ports 58.6 ps at SS).
+- **An ECO only where the route fails.** Any touched net costs the router a pass over the whole block
+  (E3). The ECO now repairs setup only when the extracted route misses it at SS, and hold only when it is
+  missed at either corner, and leaves a route that meets timing as it is.
+
+``make signoff`` also changed: it runs the sign-off before the hand-off checks and the project's own
+checks, and fails if any of them fails, so that a failing own check no longer stops the sign-off run.
+
+The clean build
+~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` started from a fresh clone with ``build/`` an empty folder, at
+commit 5c68085, on 15 cores with the flow's pinned thread counts (8, and 10 for detailed routing). Two
+earlier starts, at 0ae4901 and 9f7669f, were stopped at the clock tree and in synthesis to take in the fixes above, and each
+new start began again from an empty folder. Its
+first global route ended its single repair round at +3.2 ps, which the 8 ps spare above now refuses, so
+that stage was stopped, the clone was updated to fbc9151, and make went on from global route. Make's
+content hashes showed every earlier stage's inputs unchanged, so the synthesis, placement and clock tree
+of the clean build stand for that commit too. The ECO's clock-slew threshold (af25543) was committed while
+the detailed route ran, before make reached the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run)
+     - Wall time
+     - Result
+   * - synthesis (S2)
+     - 3 min
+     - 71,087 cells, as S1
+   * - floorplan, scan, grid, global placement, stitch, placement (P3)
+     - 14 min
+     - setup +11.0 ps and hold +9.8 ps at SS on placement estimates (P2: -25.1 ps)
+   * - clock tree (C4)
+     - 14 min
+     - -19.8 ps setup at SS under the flow constraints, -34.1 ps in the functional mode at a gate enable
+       fed from ``pix_in_valid``; hold +13.5 ps at SS and +9.5 ps at FF; 160 leaves split onto 178 buffers;
+       port registers within 36.4 ps of the mean arrival at SS
+   * - global route (G5)
+     - 11 min
+     - -47.1 ps before repair; +3.2 ps after the first round and +9.9 ps after the second; hold +20.3 ps
+       at SS and +5.0 ps at FF; shift hold +24.2 and +8.2 ps; no overflow and no limit violation
+   * - detailed route (R3)
+     - @R3_TIME@
+     - @R3_RESULT@
+
+.. code-block:: text
+
+   repair round 1: setup 3.2 ps at SS, hold 5.0 ps, after 381 s
+   repair round 2: setup 9.9 ps at SS, hold 5.0 ps, after 463 s
+
+The detailed route's first four iterations left 26,349, 4,699, 3,869 and 488 violations (R2: 26,263,
+4,629, 3,761 and 214). Two thirds of the 488 lay in one spot, 326 of them between x = 160 and 180 um and
+y = 60 and 100 um, east of the blend spine, on M2 to M4; iteration 4 alone then took 27 minutes for 258
+left. @R3_TAIL@
+
 Tests
 -----
 

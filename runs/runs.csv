@@ -25,3 +25,7 @@ GT3,2026-12-26,79c5d72,global route trial on C3 (repair rounds until setup is me
 CT1,2026-12-26,79c5d72,clock tree trial on P2 (far sinks grouped within 35 um),-5.4,-9.0,-22.6,,,,,"scratch run at 4 threads: 149 leaves split onto 159 buffers (one each before), 4 port registers hung back; hold repair stopped with RSZ-0064 at -22.6 ps (SS) on u_pixel_stream.position1[11]_reg/SI, a shift path between two gated branches each behind a chain of 13 delay buffers; FF hold -17.0 ps; record ""Closure"""
 PT1,2026-12-26,9f7669f,placement trial on P2's scan netlist (output buffers beside their pins),-25.1,-269.4,9.9,,,,69979,"scratch run: 141 output-port buffers moved to the core edge beside their pins, max displacement 16.1 um; output ports 58.6 ps slack at SS; adopted in 5c68085"
 E4,2026-12-26,9f7669f,timing ECO trial on R2 (stopped before routing),,,,,,,,"extracted route -23.4 ps setup and -3.0 ps hold under the flow constraints; 5 slow leaves split onto 11 buffers (one each in E3); 94 cells and 244 nets changed; stopped before the detailed route to keep memory for the clean build"
+S2,2026-12-26,5c68085,synthesis (clean build),,,,,,9014,71087,"first stage of make signoff from a clean checkout with build/ empty; same netlist size as S1; 3 minutes; record ""Closure"""
+P3,2026-12-26,5c68085,placement (clean build),11.0,0.0,9.8,,,,69871,"new grid halo, output buffers beside their pins (141 moved); lane multiplies +16.4 ps, output ports +78.0 ps; global placement 594 s; record ""Closure"""
+C4,2026-12-26,5c68085,clock tree (clean build),-19.8,-46.7,13.5,,,,,"flow constraints; FF setup +169.0 hold +9.5; func SS -34.1 ps at a gate enable from pix_in_valid; shift hold +32.5/+11.3 ps; 160 leaves split onto 178 buffers, 34 port registers hung back ahead of their splits, within +36.4 ps of the mean at SS; 840 s; record ""Closure"""
+G5,2026-12-26,fbc9151,global route of C4 after repair (clean build),9.9,0.0,20.3,0,,,77774,"before repair -47.1 ps and FF hold -9.8 ps; repair round 1 +3.2 ps, round 2 +9.9 ps; FF hold +5.0 ps; func the same; shift hold +24.2/+8.2 ps; no limit violation; M7 at 6.3%; 663 s; the same stage at 5c68085 stopped after round 1 at +3.2 ps; record ""Closure"""

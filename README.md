@@ -14,24 +14,28 @@ and decap left out: twelve corner banks in facing pairs on the west, the two wor
 blend spine between the corner-bank rows and the pixel lanes along the south. Flops are blue, buffers
 orange, clock gates red, other logic green. `make figure-final` draws it from the final DEF.*
 
-**Status: not signed off.** The second pass (record "Closure" in `runs/`) rebuilt the clock tree, global
-and detailed routing with each class of the first pass's misses fixed at its cause, and the whole sign-off
-run on its final database (SO3) ends SIGNOFF OPEN: 25 checks pass and three (slack, clocks, ir) stay open.
-The misses left, each a row of `signoff/pending`: setup at SS by 23.4 ps (12 endpoints, against 105.1 ps in
-SO2); hold by 10.4 ps at FF at one port register in both modes, which a leaf split clocks 65 ps late, and
-the same register over the 47.2 ps port-register limit; clock-pin slew 84.1 ps at TT against 60 ps at 6
-pins (183.0 ps at 49 in SO2); and VSS drop 2.54% against 2.4%, whose grid fix reaches the layout at the
-next placement. Hold from the scan inputs, slew and capacitance, and the register comparison with the RTL
-now pass. The timing ECO's repair closed every timing miss before rerouting, but its route did not finish,
-so the final database comes from the detailed route. The project's clock check fails on the specification's
-skew budget. `make signoff` has not yet been run from a clean checkout. The RTL is frozen at commit b7f9e29
-(see *Yardang-LSC specification*, RTL freeze).
+**Status: not signed off.** The latest whole sign-off run is SO3, on the final database of run F2 (the
+second pass, record "Closure" in `runs/`). It ends SIGNOFF OPEN: 25 checks pass and three (slack, clocks,
+ir) stay open, each a row of `signoff/pending`, and its figures fill the table below. The misses: setup at
+SS by 23.4 ps (12 endpoints, against 105.1 ps in SO2); hold by 10.4 ps at FF at one port register in both
+modes, which a leaf split clocks 65 ps late, and the same register over the 47.2 ps port-register limit;
+clock-pin slew 84.1 ps at TT against 60 ps at 6 pins (183.0 ps at 49 in SO2); and VSS drop 2.54% against
+2.4%. The project's clock check fails on the specification's skew budget.
+
+The third pass is `make signoff` from a clean checkout with an empty build folder (record "Closure",
+section *Third pass*). It carries the grid fix for the VSS drop and four more fixes, each found on the
+second pass: repair rounds at global route, far clock sinks split in groups (one buffer had served
+registers 160 um apart), output buffers beside their pins, and a timing ECO that leaves a route meeting
+timing as it is. It reached +9.9 ps setup at SS and +5.0 ps hold at FF at global route (G5, against
+-22.7 ps in G4), with port registers within 36.4 ps of the mean clock arrival. Its detailed route (R3) had
+not ended when this commit was made, so it has no final database or sign-off run yet, and release 1.0 is
+not cut. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -23.4 ps at SS, 12 endpoints (sign-off); +10.3 ps in the ECO's repair before rerouting | SO3 on F2; E3 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -23.4 ps at SS, 12 endpoints (sign-off); +9.9 ps at global route in the clean build | SO3 on F2; G5 |
 | hold at SS, TT and FF | slack >= 0 | -10.4 ps at FF and -7.2 ps at TT at one port register in func and shift; shift hold from `scan_in` passes | SO3 on F2 |
 | port registers against the mean clock arrival | within 47 ps | 65.4 ps at SS and 52.9 ps at TT (two lens-capture registers on a split leaf) | SO3 on F2 |
 | clock-pin slew at TT | <= 60 ps | 84.1 ps, 6 of 8,883 pins over | SO3 on F2 |
