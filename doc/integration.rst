@@ -817,9 +817,11 @@ the block's, at SS, TT and FF, within these tolerances:
    * - clock-to-output
      - at most 1 ps late, and at most 1 ps plus 1.5 ps per fF of the model pin's capacitance early
 
-The ``m_axi_araddr`` outputs read 4 to 23 ps early, because the model lumps the 12 to 20 fF of wire
-between each pin and its driver into a pin capacitance. A load outside then adds no delay through that
-wire's resistance.
+On F1 and F2 the ``m_axi_araddr`` outputs read 4 to 23 ps early, because the model lumps the 12 to 20 fF
+of wire between each pin and its driver into a pin capacitance, and a load outside then adds no delay
+through that wire's resistance. On F2 two arcs of ``m_axi_araddr[11]`` fell outside the tolerance at FF.
+The placement stage now puts every output port's buffer at the core's edge beside its pin, so that this
+wire is short; a final database with that placement has not yet been built.
 
 The models have these limits:
 

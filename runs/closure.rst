@@ -455,10 +455,18 @@ What failed or went unchecked
 
 - The timing ECO's route did not finish in any run (see Timing ECO), so F2 has no ECO, and the setup,
   hold, port-register and clock-slew misses that its repair had closed before rerouting stay open.
-- ``make signoff`` was not run from a clean checkout. The second pass began from the placed database of
-  P2 and ran each stage's script directly. The grid change of class 6 and the clock-tree change for port
-  registers were committed after the stages that they affect had run.
+- ``make signoff`` from a clean checkout (third pass) did not reach its end: its detailed route was still
+  converging when this record was committed, so the ECO, the final database, the hand-off views, the
+  sign-off run and the project's checks of that build have not run, and the figures of the third pass stop
+  at global route. Its ECO path without changes, its grouped leaf split, and the grid fix of class 6 have
+  not yet been seen on a routed database. The second pass began from the placed database of P2 and ran
+  each stage's script directly.
+- The clock-tree trial CT1 stopped its hold repair with RSZ-0064 at -22.6 ps on a shift path between two
+  gated branches, each behind a chain of 13 delay buffers from the tree builder; global route's repair
+  then met hold there (+5.0 ps in a trial on CT1's tree). Why the repair stopped at the tree was not found.
 - The ECO's report of timing on global-route estimates after rerouting was dropped: with the extracted
   wires replaced by estimates it read -55.9 ps, which said nothing about routed nets.
 - Clock skew is over the specification's new budget in four groups, and ``clock-check`` fails.
-- The timing model check fails at FF on two arcs of ``m_axi_araddr[11]``.
+- The timing model check fails at FF on two arcs of ``m_axi_araddr[11]`` on F2. Placement now puts the
+  output buffers beside their pins, which takes that wire out of the model's error, but no final database
+  with that placement exists yet.
