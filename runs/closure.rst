@@ -424,8 +424,8 @@ the detailed route ran, before make reached the ECO.
      - -47.1 ps before repair; +3.2 ps after the first round and +9.9 ps after the second; hold +20.3 ps
        at SS and +5.0 ps at FF; shift hold +24.2 and +8.2 ps; no overflow and no limit violation
    * - detailed route (R3)
-     - @R3_TIME@
-     - @R3_RESULT@
+     - over 3 h 15 min, not ended
+     - 82 violations left after iteration 6; still converging when this record was committed
 
 .. code-block:: text
 
@@ -435,7 +435,21 @@ the detailed route ran, before make reached the ECO.
 The detailed route's first four iterations left 26,349, 4,699, 3,869 and 488 violations (R2: 26,263,
 4,629, 3,761 and 214). Two thirds of the 488 lay in one spot, 326 of them between x = 160 and 180 um and
 y = 60 and 100 um, east of the blend spine, on M2 to M4; iteration 4 alone then took 27 minutes for 258
-left. @R3_TAIL@
+left. Iterations 5 and 6 left 129 and 82, at 12 to 17 minutes
+each.
+
+That spot is the row-setup unit, between corner bank 11 (its east edge at x = 150.5 um) and working bank 0
+(its west edge at x = 183.0 um). Read from the database of G5, the 20 x 40 um window at x = 160 to 180 um
+holds 4,232 cells at a cell density of 0.75, against 0.47 in the windows to its west and in the blend
+spine: the unit's 630 registers, 563 clock-tree buffers, 152 clock loads and 511 hold buffers. Which
+branches of the tree those buffers serve was not read. A lower placement density there, or a wider
+channel, is the next routing-time fix; either needs a new placement.
+
+.. code-block:: text
+
+   REGION 160 60 180 100: 4232 cells, area 601.5 um2, density 0.75
+     names: place 2343 u_row_setup 630 clkbuf 563 hold 511 clkload 152 rebuffer 13 delaybuf 11 leaf 7
+   REGION 120 60 140 100: 2755 cells, area 378.7 um2, density 0.47
 
 Tests
 -----
