@@ -424,8 +424,8 @@ the detailed route ran, before make reached the ECO.
      - -47.1 ps before repair; +3.2 ps after the first round and +9.9 ps after the second; hold +20.3 ps
        at SS and +5.0 ps at FF; shift hold +24.2 and +8.2 ps; no overflow and no limit violation
    * - detailed route (R3)
-     - over 3 h 15 min, not ended
-     - 82 violations left after iteration 6; still converging when this record was committed
+     - over 3 h 50 min, not ended
+     - 77 violations left after iteration 7; still routing when this record was committed
 
 .. code-block:: text
 
@@ -435,8 +435,8 @@ the detailed route ran, before make reached the ECO.
 The detailed route's first four iterations left 26,349, 4,699, 3,869 and 488 violations (R2: 26,263,
 4,629, 3,761 and 214). Two thirds of the 488 lay in one spot, 326 of them between x = 160 and 180 um and
 y = 60 and 100 um, east of the blend spine, on M2 to M4; iteration 4 alone then took 27 minutes for 258
-left. Iterations 5 and 6 left 129 and 82, at 12 to 17 minutes
-each.
+left. Iterations 5, 6 and 7 left 129, 82 and 77, at 12 to 28
+minutes each, so the route had all but stopped converging.
 
 That spot is the row-setup unit, between corner bank 11 (its east edge at x = 150.5 um) and working bank 0
 (its west edge at x = 183.0 um). Read from the database of G5, the 20 x 40 um window at x = 160 to 180 um
@@ -469,8 +469,8 @@ What failed or went unchecked
 
 - The timing ECO's route did not finish in any run (see Timing ECO), so F2 has no ECO, and the setup,
   hold, port-register and clock-slew misses that its repair had closed before rerouting stay open.
-- ``make signoff`` from a clean checkout (third pass) did not reach its end: its detailed route was still
-  converging when this record was committed, so the ECO, the final database, the hand-off views, the
+- ``make signoff`` from a clean checkout (third pass) did not reach its end: its detailed route still had 77
+  violations after 3 h 50 min and eight iterations when this record was committed, so the ECO, the final database, the hand-off views, the
   sign-off run and the project's checks of that build have not run, and the figures of the third pass stop
   at global route. Its ECO path without changes, its grouped leaf split, and the grid fix of class 6 have
   not yet been seen on a routed database. The second pass began from the placed database of P2 and ran

@@ -29,4 +29,4 @@ S2,2026-12-26,5c68085,synthesis (clean build),,,,,,9014,71087,"first stage of ma
 P3,2026-12-26,5c68085,placement (clean build),11.0,0.0,9.8,,,,69871,"new grid halo, output buffers beside their pins (141 moved); lane multiplies +16.4 ps, output ports +78.0 ps; global placement 594 s; record ""Closure"""
 C4,2026-12-26,5c68085,clock tree (clean build),-19.8,-46.7,13.5,,,,,"flow constraints; FF setup +169.0 hold +9.5; func SS -34.1 ps at a gate enable from pix_in_valid; shift hold +32.5/+11.3 ps; 160 leaves split onto 178 buffers, 34 port registers hung back ahead of their splits, within +36.4 ps of the mean at SS; 840 s; record ""Closure"""
 G5,2026-12-26,fbc9151,global route of C4 after repair (clean build),9.9,0.0,20.3,0,,,77774,"before repair -47.1 ps and FF hold -9.8 ps; repair round 1 +3.2 ps, round 2 +9.9 ps; FF hold +5.0 ps; func the same; shift hold +24.2/+8.2 ps; no limit violation; M7 at 6.3%; 663 s; the same stage at 5c68085 stopped after round 1 at +3.2 ps; record ""Closure"""
-R3,2026-12-26,fbc9151,detailed route of G5 (clean build; not ended),,,,0,82,,,"10 threads; violations after iterations 0 to 6: 26,349, 4,699, 3,869, 488, 258, 129, 82 (R2: 26,263, 4,629, 3,761, 214, 5, 0); iterations 0 and 1 took 28.5 and 46 minutes, 4 to 6 took 12 to 27 each; 326 of iteration 3's 488 at x 160-180 um, y 60-100 um (row setup, cell density 0.75); peak 33.3 GB; still routing when committed; record ""Closure"""
+R3,2026-12-26,fbc9151,detailed route of G5 (clean build; not ended),,,,0,77,,,"10 threads; violations after iterations 0 to 7: 26,349, 4,699, 3,869, 488, 258, 129, 82, 77 (R2: 26,263, 4,629, 3,761, 214, 5, 0); iterations 0 and 1 took 28.5 and 46 minutes, 4 to 7 took 12 to 28 each; 326 of iteration 3's 488 at x 160-180 um, y 60-100 um (row setup, cell density 0.75); peak 33.3 GB; still routing when committed; record ""Closure"""
