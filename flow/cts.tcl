@@ -8,6 +8,22 @@ set_backend_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Space the clock cells: the 27 word gates of the row-setup unit all sit at one centroid, since each gates 32
+# registers spread over the same 60 x 50 um, and each gets a BUFx16f root beside it. In the clean build's route
+# (run R3) that pile reached a cell density of 1.03 over 7 x 8 um, and all 77 violations left after eight
+# iterations lay in it, between the gates' clock nets. Six sites each side give every clock pin room for access
+proc pad_clock_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]
+            || [regexp {^(clkbuf_|clkload|delaybuf_|leaf_split|macro_clock_buffer_)} [$inst getName]]} {
+            lappend cells [$inst getName]
+        }
+    }
+    set_placement_padding -instances [get_cells $cells] -left 6 -right 6
+    puts "padded [llength $cells] clock cells by six sites each side"
+}
+
 # Gather the unit and macro-group gates at the centre of the core, each enable register beside its gate
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -56,6 +72,7 @@ foreach inst [$block getInsts] {
     incr moved
 }
 puts "placed $moved register-level gates at the centre of their registers"
+pad_clock_cells
 detailed_placement
 
 # Note which gate clocks each macro group
@@ -88,6 +105,7 @@ foreach inst [$block getInsts] {
         -buffer_name macro_clock_buffer_$added -net_name macro_clock_$added
     incr added
 }
+pad_clock_cells
 detailed_placement
 puts "added $added macro clock buffers"
 
@@ -134,6 +152,7 @@ foreach net $clock_nets {
     incr split $added
     incr split_leaves
 }
+pad_clock_cells
 detailed_placement
 puts "split $split_leaves clock leaves onto $split buffers"
 
@@ -304,6 +323,7 @@ foreach pin $macro_pins {
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+pad_clock_cells
 detailed_placement
 estimate_parasitics -placement
 set stage_name 4_cts_pre_repair
@@ -316,6 +336,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 puts "repaired timing in [expr {[clock seconds] - $start}] s"
+pad_clock_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
