@@ -451,6 +451,156 @@ channel, is the next routing-time fix; either needs a new placement.
      names: place 2343 u_row_setup 630 clkbuf 563 hold 511 clkload 152 rebuffer 13 delaybuf 11 leaf 7
    REGION 120 60 140 100: 2755 cells, area 378.7 um2, density 0.47
 
+Fourth pass: the clock-cell pile
+--------------------------------
+
+All 77 violations left after R3's eighth iteration lay in one spot of 3 x 4 um, at x = 175 to 178 um and
+y = 83 to 87 um, and 40 of them were between clock nets: the outputs of register-level gates
+(``clknet_0__064604_`` and its neighbours), a delay buffer's net and the row-setup unit's leaf. Read from
+the database of G5, the 7 x 8 um around it held 304 cells at a cell density of 1.03: 27 ``ICGx1`` gates,
+30 ``BUFx16f`` and 16 ``BUFx12f`` tree buffers, 10 clock loads, 29 hold cells and 58 registers.
+
+Those 27 gates are the row-setup unit's word gates. Each gates 32 registers of one of the 544-bit rows,
+and each word's registers spread over the same 60 x 50 um (x = 152 to 221 um, y = 55 to 110 um), since a
+row's bits sit beside the lanes and the working banks that read them. The tree stage puts every
+register-level gate at the centre of its registers (second pass), so all 27 landed on one point, and the
+tree builder put each word's ``BUFx16f`` root and some of its ``BUFx12f`` branch buffers beside it. The
+legalizer then packed that pile into the nearest free sites.
+
+.. code-block:: text
+
+   ICG _126730_ 173.9,83.2
+     _064561_: clkbuf_0__064561_@178.9,82.9
+     clknet_0__064561_: clkbuf_2_3__f__064561_@179.4,82.3 clkbuf_2_2__f__064561_@183.9,59.9
+                        clkbuf_2_1__f__064561_@169.0,94.0 clkbuf_2_0__f__064561_@168.6,78.6
+
+The tree stage now pads every clock cell (gates, tree buffers, clock loads, delay buffers, split buffers and
+macro clock buffers) by six sites on each side before each legalization, so that no two clock cells
+abut and each clock pin keeps room for access. On the clean placement P3, with the same thread count as
+the clean build, the trial CT2 padded 2,429 clock cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 6 x 6 um windows, read from the database
+     - C4 (clean build, R3's tree)
+     - CT2 (padded)
+   * - densest window
+     - 1.01, 76 clock cells
+     - 0.91, 15 clock cells
+   * - busiest window in clock cells
+     - 76 cells at density 1.01
+     - 42 cells at density 0.75
+   * - setup at SS after the tree's repair (flow constraints)
+     - -19.8 ps
+     - -36.2 ps
+   * - global route after repair (G5 against GT4)
+     - +9.9 ps, FF hold +5.0 ps
+     - +8.5 ps, FF hold +5.0 ps
+
+.. code-block:: text
+
+   repair round 1: setup -11.6 ps at SS, hold -6.1 ps, after 470 s
+   repair round 2: setup 8.5 ps at SS, hold 5.0 ps, after 617 s
+
+The fourth clean build started from an empty folder at 0705b0f for synthesis and placement, whose outputs
+are byte-identical to those of the third (P3), and went on at 1461c5f from the clock tree. Its tree and
+global route reproduce CT2 and GT4 exactly, as the thread count is the same.
+
+The fourth clean build
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run)
+     - Wall time
+     - Result
+   * - synthesis (S2 again)
+     - 3.5 min
+     - byte-identical netlist
+   * - floorplan to placement (P3 again)
+     - 11.5 min (global placement 599 s)
+     - identical placed DEF; setup +11.0 ps, hold +9.8 ps at SS on placement estimates
+   * - clock tree (C5)
+     - 1,001 s
+     - as CT2: -36.2 ps setup at SS under the flow constraints, -38.6 ps in the functional mode; hold
+       +15.5 ps at SS and +8.7 ps at FF; shift hold +29.7 and +10.5 ps
+   * - global route (G6)
+     - 955 s
+     - as GT4: +8.5 ps setup at SS, +5.0 ps hold at FF after two repair rounds; shift hold +27.2 and
+       +9.7 ps; no overflow
+   * - detailed route (R4)
+     - over 3 h, not ended
+     - violations after iterations 0 to 4: 27,361, 5,271, 4,314, 419 and 180, in 34, 48, 36, 30 and 20
+       minutes; peak 34.0 GB at 10 threads
+
+The route's first iterations ran beside scratch runs of the tree stage at two to four threads, on 14 of the
+15 cores in all, which may account for part of their length against R2 (29, 43, 28 and 22 minutes).
+
+The pile is smaller, but the spot is not gone. Of iteration 3's 419 violations, 212 still lay within
+x = 171.5 to 178.0 um and y = 79.7 to 91.8 um, and the nets they name are again the word gates' outputs
+(``_064627_``, ``_064563_``, ``_064602_``, ``_064620_``, ``_064616_``), their roots' nets and the
+row-setup unit's registers. Padding spread the pile's cells over a larger area; it did not take the 27
+gates, their roots and their branch buffers out of one place. Two more scratch trials of the tree stage
+looked at that:
+
+- CT7 put each register-level gate on its own slot of a 5 um grid, the nearest free one to its registers'
+  centre. The busiest 6 x 6 um window still held 40 clock cells (CT2: 42).
+- CT8 also moved each gate's tree root beside its gate, and the busiest window did not change (40 clock
+  cells), while the row-setup group's skew grew from 97.3 to 128.6 ps before repair.
+
+So the tree builder places a gate's root and branch buffers by the gate's registers, not by the gate. The
+cause is the registers of each 32-bit word, spread over the whole row-setup channel. A fix at the cause
+is a row-setup floorplan that keeps each word's registers together, or tree branches built per group of
+nearby registers across the word gates; neither has been tried.
+
+Clock skew after the pile
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The padding leaves the tree as it was, and the skew with it. Read on placement estimates at SS from the
+database of GT4, the leaf splits set the late end of most groups: registers behind a split buffer arrive
+30 to 40 ps after the other registers of their class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (budget 60 ps)
+     - register-level gate, no split
+     - register-level gate, behind a split
+     - whole group
+   * - row setup
+     - 410.4 to 466.1 ps
+     - 447.2 to 509.3 ps
+     - 98.9 ps
+   * - blend
+     - 423.9 to 487.5 ps
+     - 440.6 to 523.4 ps
+     - 99.5 ps
+   * - free-running
+     - 447.2 to 494.1 ps
+     - 533.7 to 534.0 ps
+     - 94.5 ps
+
+Four scratch trials of the tree stage on P3 looked for the fix. None is adopted yet, since none meets the
+budget and a change of the tree needs a whole new build:
+
+- CT3 drives each split buffer from the net ahead of its leaf's driver, beside that driver rather than
+  behind it. Skew over every clk pin fell from 161.7 to 127.0 ps, the free-running group to 70.8 ps and the
+  row-setup group to 70.5 ps; the lane group stayed at 111.1 ps. Its late end is lane 0's ``s1_pixel``
+  registers at x = 14 um, whose split buffer hangs 122 um from its driver.
+- CT4 added ``-balance_levels`` to CT3 and changed no arrival. CT5 set 25 um clusters and made the
+  blend group worse (93.6 against 86.4 ps before repair).
+- CT6 hung each far group on the net of its own domain whose arrival, with a linear wire model, best met
+  the leaf's registers. The lane group came to 62.1 ps, 2.1 ps over its budget, but the trimming of the tree
+  builder's delay chains then cut 9 buffers instead of 14 and left ``u_pixel_stream.beat_pixel0`` behind
+  ten: 232.5 ps over every clk pin.
+- In CT3 the tree's own repair (setup, hold and legalization) moved lane 0's ``s1_pixel`` registers from
+  476.7 to 510.0 ps; why was not read.
+
+The next step is to balance split groups against their leaf with repeaters for the far ones, and to
+choose the delay chains to trim after the split, not before.
+
 Tests
 -----
 
@@ -469,18 +619,26 @@ What failed or went unchecked
 
 - The timing ECO's route did not finish in any run (see Timing ECO), so F2 has no ECO, and the setup,
   hold, port-register and clock-slew misses that its repair had closed before rerouting stay open.
-- ``make signoff`` from a clean checkout (third pass) did not reach its end: its detailed route still had 77
-  violations after 3 h 50 min and eight iterations when this record was committed, so the ECO, the final database, the hand-off views, the
-  sign-off run and the project's checks of that build have not run, and the figures of the third pass stop
-  at global route. Its ECO path without changes, its grouped leaf split, and the grid fix of class 6 have
-  not yet been seen on a routed database. The second pass began from the placed database of P2 and ran
-  each stage's script directly.
+- ``make signoff`` from a clean checkout did not reach its end in the third pass or the fourth. The third
+  pass's detailed route still had 77 violations after 3 h 50 min and eight iterations. The fourth pass's
+  (R4) had 180 after five iterations and 3 h when this record was committed, with its violations again in
+  the row-setup channel. So neither build has an ECO, a final database, hand-off views, a sign-off run or
+  the project's checks, and the figures of both stop at global route. Their ECO path without changes,
+  the grouped leaf split, the output buffers beside their pins and the grid fix of class 6 have not yet
+  been seen on a routed database. The second pass began from the placed database of P2 and ran each
+  stage's script directly.
 - The clock-tree trial CT1 stopped its hold repair with RSZ-0064 at -22.6 ps on a shift path between two
   gated branches, each behind a chain of 13 delay buffers from the tree builder; global route's repair
   then met hold there (+5.0 ps in a trial on CT1's tree). Why the repair stopped at the tree was not found.
 - The ECO's report of timing on global-route estimates after rerouting was dropped: with the extracted
   wires replaced by estimates it read -55.9 ps, which said nothing about routed nets.
-- Clock skew is over the specification's new budget in four groups, and ``clock-check`` fails.
+- Clock skew is over the specification's budget, and ``clock-check`` fails. On placement estimates at SS,
+  on the database of GT4, six groups are over 60 ps: lane 111.9, blend 99.5, row setup 98.9, free-running
+  94.5, tracker 83.5 and prefetch 61.9 ps. The trials CT3 to CT8 found no change that brings them within
+  it, and none is adopted.
+- Padding the clock cells cost setup at the tree (-36.2 ps in C5 against -19.8 ps in C4, flow
+  constraints); global route's repair took it back to +8.5 ps (G5: +9.9 ps). Its effect on hold cells and
+  power has not been measured.
 - The timing model check fails at FF on two arcs of ``m_axi_araddr[11]`` on F2. Placement now puts the
   output buffers beside their pins, which takes that wire out of the model's error, but no final database
   with that placement exists yet.

@@ -30,3 +30,14 @@ P3,2026-12-26,5c68085,placement (clean build),11.0,0.0,9.8,,,,69871,"new grid ha
 C4,2026-12-26,5c68085,clock tree (clean build),-19.8,-46.7,13.5,,,,,"flow constraints; FF setup +169.0 hold +9.5; func SS -34.1 ps at a gate enable from pix_in_valid; shift hold +32.5/+11.3 ps; 160 leaves split onto 178 buffers, 34 port registers hung back ahead of their splits, within +36.4 ps of the mean at SS; 840 s; record ""Closure"""
 G5,2026-12-26,fbc9151,global route of C4 after repair (clean build),9.9,0.0,20.3,0,,,77774,"before repair -47.1 ps and FF hold -9.8 ps; repair round 1 +3.2 ps, round 2 +9.9 ps; FF hold +5.0 ps; func the same; shift hold +24.2/+8.2 ps; no limit violation; M7 at 6.3%; 663 s; the same stage at 5c68085 stopped after round 1 at +3.2 ps; record ""Closure"""
 R3,2026-12-26,fbc9151,detailed route of G5 (clean build; not ended),,,,0,77,,,"10 threads; violations after iterations 0 to 7: 26,349, 4,699, 3,869, 488, 258, 129, 82, 77 (R2: 26,263, 4,629, 3,761, 214, 5, 0); iterations 0 and 1 took 28.5 and 46 minutes, 4 to 7 took 12 to 28 each; 326 of iteration 3's 488 at x 160-180 um, y 60-100 um (row setup, cell density 0.75); peak 33.3 GB; still routing when committed; record ""Closure"""
+CT2,2026-12-26,1461c5f,clock tree trial on P3 (clock cells padded six sites each side),-36.2,-134.3,15.5,,,,,"same inputs and 8 threads as the clean build; 2,429 clock cells padded; densest 6 x 6 um window 0.91 (C4: 1.01), clock cells in the busiest window 42 (C4: 76); FF setup +167.5 ps, hold +8.7 ps; func SS -38.6 ps; shift hold +29.7/+10.5 ps; worst flow path scan_in[0] to u_lane0.s1_pixel[8]_reg/SI through two hold cells; 937 s; record ""Closure"""
+GT4,2026-12-26,1461c5f,global route trial on CT2 after repair,8.5,0.0,20.5,0,,,,"before repair -67.9 ps and FF hold -9.1 ps; repair round 1 -11.6 ps and -6.1 ps, round 2 +8.5 ps and +5.0 ps; func the same; shift hold +27.2/+9.7 ps; no limit violation; the pile at x 174-180 um, y 78-90 um at density 0.79-0.84 with hold cells (G5: 1.03 over 7 x 8 um); 928 s; record ""Closure"""
+CT3,2026-12-26,1461c5f,clock tree trial on P3 (split buffers beside their leaf's driver),-29.0,-225.1,10.8,,,,,"scratch run at 4 threads, not adopted: each far group's buffer driven from the net ahead of the leaf's driver, so the split adds no stage; clk skew at SS on placement estimates 127.0 ps (CT2: 161.7 ps); free-running 70.8, row 70.5, blend 89.7, lane 111.1, tracker 77.4, prefetch 63.9 ps against 60 ps; lane0's s1_pixel registers, at x = 14 um, 120 um from their driver, set the late end; record ""Closure"""
+CT4,2026-12-26,1461c5f,clock tree trial on P3 (CT3 with -balance_levels; before repair),,,,,,,,"scratch run at 2 threads, not adopted: skew by group identical to CT3 before repair (every clk pin 126.2 ps at SS); record ""Closure"""
+CT5,2026-12-26,1461c5f,clock tree trial on P3 (CT3 with clusters of 25 um; before repair),,,,,,,,"scratch run at 2 threads, not adopted: every clk pin 128.2 ps at SS, blend 93.6 ps against CT3's 86.4 ps before repair; record ""Closure"""
+CT6,2026-12-26,1461c5f,clock tree trial on P3 (far groups hung on a chosen net of their domain; before repair),,,,,,,,"scratch run at 2 threads, not adopted: a linear wire model (30 ps + 0.6 ps/um) chose the taps; lane 62.1 ps, but every clk pin 232.5 ps at SS, since the trimming of the tree builder's delay chains then cut 9 buffers instead of 14 and left u_pixel_stream.beat_pixel0 behind ten; record ""Closure"""
+CT7,2026-12-26,1461c5f,clock tree trial on P3 (register-level gates each on its own 5 um slot; before repair),,,,,,,,"scratch run at 2 threads, not adopted: the busiest 6 x 6 um window still holds 40 clock cells (CT2: 42), since the tree builder places a gate's root and branch buffers by its registers, not by the gate; every clk pin 151.0 ps at SS before repair; record ""Closure"""
+CT8,2026-12-26,1461c5f,clock tree trial on P3 (CT7 with each gate's tree root moved beside its gate; before repair),,,,,,,,"scratch run at 2 threads, not adopted: 223 roots moved, the busiest window unchanged (40 clock cells), row-setup skew 128.6 ps against CT7's 97.3 ps before repair; record ""Closure"""
+C5,2026-12-26,1461c5f,clock tree (fourth clean build),-36.2,-134.3,15.5,,,,,"the same as CT2 to the last figure; synthesis and placement redone from an empty folder at 0705b0f, byte-identical to S2 and P3; 1,001 s; record ""Closure"""
+G6,2026-12-26,1461c5f,global route of C5 after repair (fourth clean build),8.5,0.0,20.5,0,,,,"the same as GT4; FF hold +5.0 ps; shift hold +27.2/+9.7 ps; 955 s; record ""Closure"""
+R4,2026-12-26,1461c5f,detailed route of G6 (fourth clean build; not ended),,,,0,,,,"10 threads; violations after iterations 0 to 4: 27,361, 5,271, 4,314, 419, 180 in 34, 48, 36, 30, 20 minutes; 212 of iteration 3's 419 within x 171.5-178.0 um, y 79.7-91.8 um, on the row-setup word gates' nets; peak 34.0 GB; still routing when committed; record ""Closure"""

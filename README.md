@@ -22,20 +22,22 @@ modes, which a leaf split clocks 65 ps late, and the same register over the 47.2
 clock-pin slew 84.1 ps at TT against 60 ps at 6 pins (183.0 ps at 49 in SO2); and VSS drop 2.54% against
 2.4%. The project's clock check fails on the specification's skew budget.
 
-The third pass is `make signoff` from a clean checkout with an empty build folder (record "Closure",
-section *Third pass*). It carries the grid fix for the VSS drop and four more fixes, each found on the
-second pass: repair rounds at global route, far clock sinks split in groups (one buffer had served
-registers 160 um apart), output buffers beside their pins, and a timing ECO that leaves a route meeting
-timing as it is. It reached +9.9 ps setup at SS and +5.0 ps hold at FF at global route (G5, against
--22.7 ps in G4), with port registers within 36.4 ps of the mean clock arrival. Its detailed route (R3) had
-not ended when this commit was made, so it has no final database or sign-off run yet, and release 1.0 is
-not cut. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
+The third and fourth passes are `make signoff` from a clean checkout with an empty build folder (record
+"Closure", sections *Third pass* and *Fourth pass*). They carry the grid fix for the VSS drop and four more
+fixes found on the second pass: repair rounds at global route, far clock sinks split in groups (one buffer
+had served registers 160 um apart), output buffers beside their pins, and a timing ECO that leaves a route
+meeting timing as it is. The fourth also pads every clock cell by six sites, since the third's detailed
+route (R3) stalled at 77 violations in a pile of 27 row-setup word gates and their tree roots. Both reached
+setup and hold at global route (+9.9 ps in G5, +8.5 ps in G6 at SS; +5.0 ps hold at FF), and neither
+detailed route ended within its session: R4 had 180 violations after five iterations, again in the
+row-setup channel. So neither has a final database or a sign-off run, and release 1.0 is not cut. The RTL
+is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -23.4 ps at SS, 12 endpoints (sign-off); +9.9 ps at global route in the clean build | SO3 on F2; G5 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -23.4 ps at SS, 12 endpoints (sign-off); +8.5 ps at global route in the fourth clean build | SO3 on F2; G6 |
 | hold at SS, TT and FF | slack >= 0 | -10.4 ps at FF and -7.2 ps at TT at one port register in func and shift; shift hold from `scan_in` passes | SO3 on F2 |
 | port registers against the mean clock arrival | within 47 ps | 65.4 ps at SS and 52.9 ps at TT (two lens-capture registers on a split leaf) | SO3 on F2 |
 | clock-pin slew at TT | <= 60 ps | 84.1 ps, 6 of 8,883 pins over | SO3 on F2 |
