@@ -550,6 +550,17 @@ looked at that:
 - CT8 also moved each gate's tree root beside its gate, and the busiest window did not change (40 clock
   cells), while the row-setup group's skew grew from 97.3 to 128.6 ps before repair.
 
+Read from the database of G6, the spot of R4's violations (x = 171.5 to 178.0 um, y = 79.7 to 91.8 um)
+holds 368 cells at a cell density of 0.82: all 27 word gates, now side by side, 7 leaf buffers of the
+row-setup unit's clock that drive them, 9 word-tree roots, 20 branch buffers, 5 clock loads, 50 hold cells
+and 70 of the unit's registers.
+
+.. code-block:: text
+
+   cells 368 density 0.824
+   ICG 27, root clkbuf_0 9, branch clkbuf 20, clkbuf_leaf_*_row_clk 7, clkload 5,
+   hold 50, u_row_setup reg 70, other logic 133, taps 22
+
 So the tree builder places a gate's root and branch buffers by the gate's registers, not by the gate. The
 cause is the registers of each 32-bit word, spread over the whole row-setup channel. A fix at the cause
 is a row-setup floorplan that keeps each word's registers together, or tree branches built per group of
