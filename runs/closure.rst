@@ -531,14 +531,15 @@ The fourth clean build
      - as GT4: +8.5 ps setup at SS, +5.0 ps hold at FF after two repair rounds; shift hold +27.2 and
        +9.7 ps; no overflow
    * - detailed route (R4)
-     - over 3 h, not ended
-     - violations after iterations 0 to 4: 27,361, 5,271, 4,314, 419 and 180, in 34, 48, 36, 30 and 20
-       minutes; peak 34.0 GB at 10 threads
+     - over 4 h 10 min, not ended
+     - violations after iterations 0 to 8: 27,361, 5,271, 4,314, 419, 180, 110, 90, 49 and 48; the first
+       five in 34, 48, 36, 30 and 20 minutes, the rest in about 15 each; peak 34.0 GB at 10 threads
 
 The route's first iterations ran beside scratch runs of the tree stage at two to four threads, on 14 of the
 15 cores in all, which may account for part of their length against R2 (29, 43, 28 and 22 minutes).
 
-The pile is smaller, but the spot is not gone. Of iteration 3's 419 violations, 212 still lay within
+The pile is smaller, but the spot is not gone, and the route stalled there as R3 did: all 48 violations left
+after iteration 8 lay within x = 175.6 to 177.3 um and y = 86.4 to 89.9 um. Of iteration 3's 419, 212 lay within
 x = 171.5 to 178.0 um and y = 79.7 to 91.8 um, and the nets they name are again the word gates' outputs
 (``_064627_``, ``_064563_``, ``_064602_``, ``_064620_``, ``_064616_``), their roots' nets and the
 row-setup unit's registers. Padding spread the pile's cells over a larger area; it did not take the 27
@@ -632,8 +633,8 @@ What failed or went unchecked
   hold, port-register and clock-slew misses that its repair had closed before rerouting stay open.
 - ``make signoff`` from a clean checkout did not reach its end in the third pass or the fourth. The third
   pass's detailed route still had 77 violations after 3 h 50 min and eight iterations. The fourth pass's
-  (R4) had 180 after five iterations and 3 h when this record was committed, with its violations again in
-  the row-setup channel. So neither build has an ECO, a final database, hand-off views, a sign-off run or
+  (R4) had 48 after nine iterations and 4 h 10 min, all in one spot of 1.7 x 3.5 um in the row-setup
+  channel, and the end of the session stopped it. So neither build has an ECO, a final database, hand-off views, a sign-off run or
   the project's checks, and the figures of both stop at global route. Their ECO path without changes,
   the grouped leaf split, the output buffers beside their pins and the grid fix of class 6 have not yet
   been seen on a routed database. The second pass began from the placed database of P2 and ran each

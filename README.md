@@ -29,8 +29,8 @@ had served registers 160 um apart), output buffers beside their pins, and a timi
 meeting timing as it is. The fourth also pads every clock cell by six sites, since the third's detailed
 route (R3) stalled at 77 violations in a pile of 27 row-setup word gates and their tree roots. Both reached
 setup and hold at global route (+9.9 ps in G5, +8.5 ps in G6 at SS; +5.0 ps hold at FF), and neither
-detailed route ended within its session: R4 had 180 violations after five iterations, again in the
-row-setup channel. So neither has a final database or a sign-off run, and release 1.0 is not cut. The RTL
+detailed route ended within its session: R4 stalled at 48 violations after nine iterations and 4 h 10 min,
+all in one spot of the row-setup channel. So neither has a final database or a sign-off run, and release 1.0 is not cut. The RTL
 is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
