@@ -8,6 +8,47 @@ set_dont_use $dont_use
 set_backend_layers
 set_routing_adjustments
 
+# Route the trees below the register-level gates with the default rule. The tree builder gives every root net of
+# every tree double spacing, the nets from each gate to its root buffer included: 555 nets on run C5, 87 of them
+# driven from the 13 x 15 um of the row-setup channel where the word gates and their roots stand. Every violation
+# left after the clean build's ninth iteration (run R4, 48) lay there, 19 of them on those nets and the rest between
+# the signal nets squeezed beside them. The trunk from the clock ports through the unit and macro-group gates keeps
+# the rule (105 nets on C5): it carries the whole block's edge over the longest wires, while the 450 nets below the
+# register-level gates span at most 62 um
+set block [ord::get_db_block]
+set nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_cg_* [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+        lappend nets $net
+    }
+}
+set cleared 0
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+set kept 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr kept
+    }
+}
+puts "cleared the non-default rule on $cleared nets below register-level gates, kept it on $kept trunk nets"
+
 # Route globally on M2 to M7, timing-critical nets first and long nets on the less resistive layers; stop on any overflow
 set congestion_report $report_dir/5_congestion.rpt
 set start [clock seconds]
