@@ -23,9 +23,12 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Route in detail, with a report of the violations left after each iteration to show where the router struggles
+# Route in detail, with a report of the violations left after each iteration to show where the router struggles.
+# Stop after iteration 8: both clean builds before this one stalled in one spot by then (R3 at 77 violations after
+# iteration 7, R4 at 48 after iteration 8, each later iteration 15 minutes without gain), and a route stopped only by
+# the session's end leaves no database at all. What is left goes to the report, to the ECO's route and to sign-off
 set start [clock seconds]
-detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 1 -verbose 1 -droute_end_iter 8
 puts "routed in detail in [expr {[clock seconds] - $start}] s"
 set violations 0
 if {[file exists $report_dir/5_route_drc.rpt]} {

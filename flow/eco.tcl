@@ -197,11 +197,12 @@ foreach inst [$block getInsts] {
 puts "ECO changed $changed cells and touched $touched nets"
 global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
 
-# Route in detail; on a pin without an access point, take the wires off that cell's nets and try again
+# Route in detail; on a pin without an access point, take the wires off that cell's nets and try again. Stop after
+# iteration 8, as the detailed-route stage does, so that a spot that does not converge still leaves a database
 set start [clock seconds]
 for {set attempt 1} {$touched > 0} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 8} message]
     set log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
