@@ -1007,7 +1007,11 @@ each register-level gate stands among the registers that it clocks. Clock wires 
 not on M5 and above as first planned, because with M5 as the lowest clock layer global routing ran 130
 extra iterations without clearing its overflow (record "First global route"). The clock tree is therefore
 estimated with M4's resistance and capacitance, where its leaves run. Registers on port paths, behind a gate or on the free clock, are
-balanced within 5% of the period (47 ps) of the mean clock arrival by the clock tree script.
+balanced within 5% of the period (47 ps) of the mean clock arrival by the clock tree script. The trunk, from
+the clock ports through the unit and macro-group gates, is routed at double spacing; the trees below the
+register-level gates use the default rule, since their gates stand close together where their registers
+overlap (the row-setup words), and their double-spaced wires crowded the spot where two clean builds'
+detailed routes stalled (record "Closure", *Fourth pass*).
 
 
 Power grid
