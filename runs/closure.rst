@@ -613,6 +613,48 @@ budget and a change of the tree needs a whole new build:
 The next step is to balance split groups against their leaf with repeaters for the far ones, and to
 choose the delay chains to trim after the split, not before.
 
+Fifth pass: the double-spaced word trees
+----------------------------------------
+
+Cause. The tree builder gives the root nets of every tree a non-default rule of double spacing, and
+below each register-level gate that includes the net from the gate to its root buffer and the root net
+itself. Read from G6, 555 nets carried the rule, and 87 of them started in the 13 x 15 um of the
+row-setup channel where the 27 word gates and their roots stand. Of the 48 violations that R4 left after
+iteration 8, 19 lay on those nets and the rest between signal nets squeezed beside them, for example:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:clknet_0__064617_ net:clknet_0__064628_
+           bbox = (176.6770, 86.4320) - (176.7230, 86.4640) on Layer M6
+
+Fix. The global-route stage clears the rule on the 450 nets below the register-level gates, which span at
+most 62 um, and keeps it on the 105 nets of the trunk, from the clock ports through the unit and
+macro-group gates. Both detailed routes (the stage and the ECO) now stop after iteration 8, so a spot
+that does not converge still leaves a database, with its violations in the report and in sign-off.
+
+The fifth clean build reused the tree of C5 (its inputs unchanged) and went on from global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run)
+     - Wall time
+     - Result
+   * - global route (G7)
+     - 683 s
+     - +9.3 ps setup at SS, +5.1 ps hold at FF after two repair rounds; shift hold +27.2 and +9.7 ps;
+       no overflow, no limit violations
+   * - detailed route (R5)
+     - 3,435 s
+     - violations after iterations 0 to 7: 23,381, 4,426, 3,240, 147, 11, 1, 1 and 0; peak 31.4 GB at
+       10 threads
+
+Against R4 (27,361, 5,271, 4,314, 419, 180, 110, 90, 49 and 48, stopped after 4 h 10 min), iteration 3
+left about a third of R4's violations (147 against 419), and the route ended clean in under an hour. R4's first iterations
+ran beside scratch runs of the tree stage, which accounts for part of its 34 and 48 minutes against
+R5's 15.7 and 19.3.
+
 Tests
 -----
 
