@@ -1,8 +1,8 @@
 # Timing ECO on the routed database, in two sessions:
 #   ECO_STEP=extract  extracts the routed wires of 5_route into 5_route.spef (extraction drops the router's
 #                     patches from the session's database, so this session saves nothing)
-#   ECO_STEP=repair   times 5_route on those parasitics at both corners, repairs, routes the changed nets again
-#                     and saves 5_2_eco
+#   ECO_STEP=repair   times 5_route on those parasitics at both corners, repairs, routes the block again if
+#                     anything changed, and saves 5_2_eco
 source [file dirname [info script]]/corners.tcl
 open_stage_corners 5_route
 set ::clock_tree_built 1
@@ -119,7 +119,7 @@ puts "moved [rehang_late_port_registers [expr {0.04 * $clock_period}]] late port
 
 # Repair slew and capacitance, then setup with margin for the reroute where setup at SS fails, then hold in
 # function and shift where hold fails at either corner. A route that meets timing is left as it is, since any
-# touched net costs a detailed route over the whole block (2,478 violations and 44 minutes in run E3)
+# touched net costs a detailed route of the whole block
 repair_design
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene $slow max]]
 set hold_before [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], \
@@ -133,6 +133,31 @@ if {$hold_before < 0.0} {
     repair_timing -hold -hold_margin 5
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 }
+
+# Put a delay cell ahead of each pin whose hold check repair could not meet (RSZ-0064), where setup at SS has room
+# for it. In the clean build's ECO (run E4), repair left u_apb_regs.cfg_iris_bp[65]_reg/SI 6 ps short at FF
+set mended 0
+for {set round 1} {$round <= 2} {incr round} {
+    set failing {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $path_end endpoint]
+        if {[get_property $pin slack_max] > 100.0} {
+            lappend failing $pin
+        }
+    }
+    if {![llength $failing]} break
+    foreach pin $failing {
+        set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+        puts [format "round %d: delay cell hold_mend_%d ahead of %s" $round $mended [get_full_name $pin]]
+        incr mended
+    }
+}
+set hold_after [expr {min([sta::time_sta_ui [sta::worst_slack_scene $slow min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene $fast min]])}]
+puts [format "mended %d hold checks with delay cells: hold %.1f ps" $mended $hold_after]
 
 # Legalize only the cells that the ECO added or resized: every other cell stays where the router saw it. Keep a
 # site free on each side of them, since a new cell abutting a register left its SE pin without an access point
@@ -150,12 +175,16 @@ foreach inst [$block getInsts] {
         lappend padded [$inst getName]
     }
 }
-if {[llength $padded]} {
-    set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+set padded_cells {}
+foreach name $padded {
+    lappend padded_cells {*}[get_cells $name]
+}
+if {[llength $padded_cells]} {
+    set_placement_padding -instances $padded_cells -left 1 -right 1
 }
 detailed_placement
-if {[llength $padded]} {
-    set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+if {[llength $padded_cells]} {
+    set_placement_padding -instances $padded_cells -left 0 -right 0
 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -196,6 +225,22 @@ foreach inst [$block getInsts] {
 }
 puts "ECO changed $changed cells and touched $touched nets"
 global_route -end_incremental -congestion_report_file $report_dir/5_2_eco_congestion.rpt
+
+# Route every signal net again along its guides once any net changed. Routing only the touched nets between the
+# kept wires left 1,183 shorts and spacing violations spread over the block in the clean build's ECO (run E4), and
+# its last five iterations found nothing to rip up; the full route of the same placement had ended clean (R5)
+if {$touched > 0} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "took the wires off all $cleared routed signal nets"
+}
 
 # Route in detail; on a pin without an access point, take the wires off that cell's nets and try again. Stop after
 # iteration 8, as the detailed-route stage does, so that a spot that does not converge still leaves a database
