@@ -655,6 +655,39 @@ left about a third of R4's violations (147 against 419), and the route ended cle
 ran beside scratch runs of the tree stage, which accounts for part of its 34 and 48 minutes against
 R5's 15.7 and 19.3.
 
+The ECO on the clean route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Extracted, R5 misses setup at SS by 21.9 ps (TNS -114.9 ps), on the same class of path as F2
+(``u_pixel_stream.beat_row_sel[0]_reg`` to ``u_lane1.diff13[13]_reg``), and hold at FF by 4.1 ps. Global
+route had read +9.3 ps, so extraction cost 31 ps here, where it had cost 1 ps on R2. No clock pin is over
+75 ps at SS and no port register needs moving, so the tree's splits did their work before routing.
+
+The ECO of R5 (run E4) repaired setup and hold on its own session's wires and changed 122 cells, but its
+route did not serve:
+
+- The first attempt stopped on DRT-1231 at ``u_row_setup.row_a[260]_reg/SE``. The legalization pads every
+  changed cell by one site, but the padding was set through a list whose names hold escaped brackets, and
+  every resized register of that kind was skipped (STA-0349 warnings in the log).
+- The retry routed only the touched nets between the kept wires. Its violations after iterations 0 to 8
+  were 3,387, 1,571, 1,484, 1,187 and then 1,183 five times, each of those iterations taking under a
+  second: 490 shorts and 232 spacing violations between signal nets spread over the block, which the
+  router never ripped up.
+- Hold repair left ``u_apb_regs.cfg_iris_bp[65]_reg/SI`` short at FF (RSZ-0064), on a path that the
+  extracted route had met by 15.2 ps before the setup repair resized cells on it.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 5th optimization iteration.
+       Completing 100% with 1183 violations.
+   [INFO DRT-0267] cpu time = 00:00:00, elapsed time = 00:00:00, memory = 30145.00 (MB)
+
+Fix. The ECO pads its changed cells by their timing objects one at a time, puts a delay cell
+(``HB1xp67``) ahead of each pin whose hold check repair leaves failing where setup at SS has over 100 ps
+to spare, at most two rounds, and, once any net changed, takes the wires off every signal net and routes the
+block again along its guides, as the route stage does. A dry run of the changed script to the route, on
+R5 with its extraction, mended the one pin with two delay cells and read +5.2 ps of hold.
+
 Tests
 -----
 

@@ -43,3 +43,4 @@ G6,2026-12-26,1461c5f,global route of C5 after repair (fourth clean build),8.5,0
 R4,2026-12-26,1461c5f,detailed route of G6 (fourth clean build; not ended),,,,0,,,,"10 threads; violations after iterations 0 to 8: 27,361, 5,271, 4,314, 419, 180, 110, 90, 49, 48; iterations 0 to 4 in 34, 48, 36, 30, 20 minutes, 5 to 8 in about 15 each; 212 of iteration 3's 419 within x 171.5-178.0 um, y 79.7-91.8 um, and all 48 of iteration 8's within x 175.6-177.3 um, y 86.4-89.9 um, on the row-setup word trees' nets; peak 34.0 GB; stopped by the end of the session after 4 h 10 min; record ""Closure"""
 G7,2026-12-26,41ebae2,global route of C5 after repair (fifth clean build: trees below register-level gates on the default rule),9.3,0.0,21.5,0,,,,"450 nets cleared of the tree's double-spacing rule, 105 trunk nets keep it; setup -13.4 ps after round 1 and +9.3 ps after round 2 at SS; FF hold +5.1 ps; shift hold +27.2/+9.7 ps; no limit violations; 683 s; record ""Closure"""
 R5,2026-12-27,d555d7d,detailed route of G7 (fifth clean build),,,,0,0,,,"10 threads; violations after iterations 0 to 7: 23,381, 4,426, 3,240, 147, 11, 1, 1, 0; iterations 0 to 3 in 15.7, 19.3, 10.9 and 5.5 minutes; 3,435 s in all against R4's 4 h 10 min without an end; peak 31.4 GB; the cap at iteration 8 not reached; record ""Closure"""
+E4,2026-12-27,d555d7d,timing ECO of R5 (fifth clean build; not used),-21.9,-114.9,-4.1,,1183,,,"extracted R5 before repair: setup -21.9 ps at SS (beat_row_sel to lane 1's diff13), hold -4.1 ps at FF; no clock pin over 75 ps at SS, no port register moved; 122 cells changed, 379 nets touched; hold repair left u_apb_regs.cfg_iris_bp[65]_reg/SI short (RSZ-0064); first route attempt stopped on DRT-1231 at u_row_setup.row_a[260]_reg/SE beside a resized cell whose padding had been skipped; the retry's violations after iterations 0 to 8: 3,387, 1,571, 1,484, 1,187, then 1,183 five times with nothing ripped up; 3,295 s; peak 33.0 GB; record ""Closure"""
