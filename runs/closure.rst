@@ -688,6 +688,83 @@ to spare, at most two rounds, and, once any net changed, takes the wires off eve
 block again along its guides, as the route stage does. A dry run of the changed script to the route, on
 R5 with its extraction, mended the one pin with two delay cells and read +5.2 ps of hold.
 
+Sign-off of the clean route without the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the ECO ran again, a copy of the build folder took R5 to a final database without the ECO (run F3,
+``FINAL_SOURCE=5_route``) and through a whole sign-off run (SO4, 41 minutes, without ``--record``). It
+ends SIGNOFF FAIL with 25 checks passed. The real misses are the ECO's work:
+
+.. code-block:: text
+
+   fail slew/func/SS: 17 pins over; worst output388/A 0.3411 ns (at most 0.32), place4860/A 0.3376 ns (at most 0.32)
+   fail setup/func/SS: -0.021873 ns (at least 0), u_pixel_stream.beat_row_sel[0]_reg/QN to u_lane1.diff13[13]_reg/D; 14 of 19029 endpoints miss
+   fail hold/func/FF: -0.004071 ns (at least 0), u_row_setup.row_b[323]_reg/QN to u_row_setup.row_a[122]_reg/SI; 3 of 18940 endpoints miss
+
+The clocks and IR checks failed only on rows of ``signoff/pending`` under which nothing fails any more:
+every port register is within its budget, the worst clock-pin slew is 38.0 ps, and the drop is 1.34% on
+VDD and 1.83% on VSS against 2.4%, so the grid fix of class 6 holds on a routed database. DRC (0
+violations on 77 windows), LVS, routing, the gate-level runs and the rest pass. Sign-off's setup and
+hold figures equal those that the ECO read on its own extraction of R5.
+
+Clock skew trials on the same tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three more scratch trials of the tree stage on P3 (CT9 to CT11, two threads, skew read by the project's
+clock check at SS on placement estimates) went after the causes read from C5's arrivals. Each split
+buffer sits 77 to 84 ps after its leaf driver, the 35 um rule split clock gates as if they were far
+registers (the lane unit's gate sits behind a split, which delays all 1,292 lane registers by 39 ps),
+and blend gate ``_087328_`` drives 418 registers over 117 x 64 um through two branch buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (budget 60 ps)
+     - C5
+     - CT9
+     - CT10
+   * - every clk pin
+     - 161.6
+     - 123.2
+     - 100.1
+   * - lane
+     - 111.9
+     - 53.3
+     - 53.3
+   * - blend
+     - 99.5
+     - 65.2
+     - 65.2
+   * - row setup
+     - 98.9
+     - 75.3
+     - 75.3
+   * - free-running
+     - 94.5
+     - 57.5
+     - 53.0
+   * - tracker
+     - 83.5
+     - 66.2
+     - 66.2
+   * - prefetch
+     - 61.9
+     - 68.6
+     - 45.5
+   * - setup WNS at SS after repair
+     - -36.2
+     - -32.9
+     - -35.6
+
+CT9 moves each split group up its own branch to the tap whose arrival meets the leaf's own registers, with a
+repeater for a group more than 70 um from its tap. CT10 measures groups and leaves at the registers,
+through any clock gate, and brings the port registers to +39.0 ps from the mean. CT11 adds copies of
+branch buffers among far leaf buffers and changes no group. What stays over is the blend gates' group
+under a split that hangs directly below a delay chain (no higher tap), the tracker's ``divide_step``
+registers at x = 30 um, and the spread of the 27 row-setup word-gate outputs (349 to 386 ps). None is
+adopted, since none meets every group and a new tree needs a new build. Skew was read at SS only, and
+nothing was routed.
+
 Tests
 -----
 

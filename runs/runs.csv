@@ -44,3 +44,8 @@ R4,2026-12-26,1461c5f,detailed route of G6 (fourth clean build; not ended),,,,0,
 G7,2026-12-26,41ebae2,global route of C5 after repair (fifth clean build: trees below register-level gates on the default rule),9.3,0.0,21.5,0,,,,"450 nets cleared of the tree's double-spacing rule, 105 trunk nets keep it; setup -13.4 ps after round 1 and +9.3 ps after round 2 at SS; FF hold +5.1 ps; shift hold +27.2/+9.7 ps; no limit violations; 683 s; record ""Closure"""
 R5,2026-12-27,d555d7d,detailed route of G7 (fifth clean build),,,,0,0,,,"10 threads; violations after iterations 0 to 7: 23,381, 4,426, 3,240, 147, 11, 1, 1, 0; iterations 0 to 3 in 15.7, 19.3, 10.9 and 5.5 minutes; 3,435 s in all against R4's 4 h 10 min without an end; peak 31.4 GB; the cap at iteration 8 not reached; record ""Closure"""
 E4,2026-12-27,d555d7d,timing ECO of R5 (fifth clean build; not used),-21.9,-114.9,-4.1,,1183,,,"extracted R5 before repair: setup -21.9 ps at SS (beat_row_sel to lane 1's diff13), hold -4.1 ps at FF; no clock pin over 75 ps at SS, no port register moved; 122 cells changed, 379 nets touched; hold repair left u_apb_regs.cfg_iris_bp[65]_reg/SI short (RSZ-0064); first route attempt stopped on DRT-1231 at u_row_setup.row_a[260]_reg/SE beside a resized cell whose padding had been skipped; the retry's violations after iterations 0 to 8: 3,387, 1,571, 1,484, 1,187, then 1,183 five times with nothing ripped up; 3,295 s; peak 33.0 GB; record ""Closure"""
+CT9,2026-12-27,d3a37a8,clock tree trial on P3 (split groups balanced against their leaf by tap choice and repeaters; after repair),-32.9,-148.7,19.6,,,,,"scratch run at 2 threads, not adopted: skew at SS on placement estimates 123.2 ps over every clk pin (C5 161.6), lane 53.3, free-running 57.5, blend 65.2, tracker 66.2, row setup 75.3, prefetch 68.6 ps; port register +62.0 ps against 47.2; record ""Closure"""
+CT10,2026-12-27,d3a37a8,clock tree trial on P3 (CT9 with groups measured at the registers through their gates; after repair),-35.6,-188.4,15.1,,,,,"scratch run at 2 threads, not adopted: 100.1 ps over every clk pin; lane 53.3, free-running 53.0, prefetch 45.5 ps within 60; blend 65.2, tracker 66.2, row setup 75.3 ps over; port register +39.0 ps; densest window unchanged; record ""Closure"""
+CT11,2026-12-27,d3a37a8,clock tree trial on P3 (CT10 with copies of branch buffers among far leaf buffers; after repair),-35.6,-216.7,16.8,,,,,"scratch run at 2 threads, not adopted: 10 branch copies; group skews as CT10; 28 ps more TNS; record ""Closure"""
+F3,2026-12-27,d555d7d,final (from R5 without the ECO; a copy of the fifth clean build),-21.9,-114.9,-4.1,0,0,10685,77739,"FINAL_SOURCE=5_route in a copy of the build folder, run while the ECO was redone; record ""Closure"""
+SO4,2026-12-27,d3a37a8,whole sign-off run on F3,-21.9,-114.9,-4.1,0,0,10685,77739,"signoff run -j 8 (make signoff without --record), 41 minutes; SIGNOFF FAIL: 25 passed; real misses: setup -21.9 ps at SS (14 endpoints), hold -4.1 ps at FF (u_row_setup.row_a[122]_reg/SI; 3 endpoints in func, 5 in shift), 17 pins over the 320 ps slew limit at SS (worst output388/A 341.1 ps); the clocks and ir checks failed only on pending rows that no longer fail: port registers and clock-pin slew within limits (clock-pin slew 38.0 ps), IR drop VDD 1.34% and VSS 1.83% against 2.4%; DRC 0, LVS and routing pass; record ""Closure"""
