@@ -688,6 +688,45 @@ to spare, at most two rounds, and, once any net changed, takes the wires off eve
 block again along its guides, as the route stage does. A dry run of the changed script to the route, on
 R5 with its extraction, mended the one pin with two delay cells and read +5.2 ps of hold.
 
+The ECO with the block rerouted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed ECO (run E5) repaired as E4 did, mended ``u_apb_regs.cfg_iris_bp[65]_reg/SI`` with two delay
+cells, and rerouted every signal net. The route ended clean, in about the time of R5:
+
+.. code-block:: text
+
+   mended 2 hold checks with delay cells: hold 5.2 ps
+   ECO changed 124 cells and touched 381 nets
+   took the wires off all 78035 routed signal nets
+   routed the ECO in detail in 3501 s
+   router violations 0
+
+Extracted by the final stage, though, E5 reads worse than R5 without the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database (run)
+     - setup at SS
+     - TNS at SS
+     - hold at FF
+   * - R5 without the ECO (F3)
+     - -21.9 ps
+     - -114.9 ps
+     - -4.1 ps
+   * - E5
+     - -44.0 ps
+     - -796.8 ps
+     - -10.7 ps
+
+The repair met setup on R5's own wires with 10 ps to spare, and the new route of the whole block took that
+and 44 ps more. The worst path is again the row select that ``u_pixel_stream.beat_row_sel`` broadcasts to
+both lanes: on E5 two of its buffer stages carry 122 and 147 ps of wire delay. A repair whose margin
+rests on one set of wires can't survive a reroute of every net, so the ECO needs either a route that keeps
+the untouched wires and converges (E4's did not) or a second round of repair on the new route. Neither was
+tried in this pass, and F3 is the best routed database of the clean build.
+
 Sign-off of the clean route without the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
