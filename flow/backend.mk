@@ -65,8 +65,10 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.hash
 	echo "eco took $$(( $$(date +%s) - start )) s"
 	@test -f $@ && touch $@
 
-# Final database, DEF, netlist, parasitics and timing, from the timing ECO on the detailed route
-FINAL_SOURCE ?= 5_2_eco
+# Final database, DEF, netlist, parasitics and timing, from the detailed route. The timing ECO reroutes the whole
+# block and read 22 ps worse at SS than the route that it started from (run E5), so it is taken only on request
+# (FINAL_SOURCE=5_2_eco)
+FINAL_SOURCE ?= 5_route
 export FINAL_SOURCE
 $(STAMPS)/final.hash: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_INPUTS) $(FLOW)/final.tcl $(FLOW)/clock_report.tcl $(BACKEND) FORCE
 	$(hash_inputs)
