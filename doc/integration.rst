@@ -2,7 +2,7 @@ Yardang-LSC integration guide
 =============================
 
 Yardang-LSC is one flat hard block, ``yardang_lsc``, for an ASAP7 chip. It measures 234.576 x 157.680 um
-and holds fourteen ``fakeram_256x64`` macros and 77,913 logic cells (run F1 of the run table). A pixel
+and holds fourteen ``fakeram_256x64`` macros and 77,739 logic cells (run F3 of the run table). A pixel
 stream enters on the west edge and leaves corrected on the east edge. Calibration grids arrive over an
 AXI4 read master on the north edge. The lens port, the APB4 slave, the clocks, the resets and the scan
 ports sit on the south edge. The block runs on two clocks, ``clk`` at 1.06 GHz and ``pclk`` at 100 MHz,
@@ -12,35 +12,28 @@ This page tells you what the chip must provide at each of these, and which views
 block does at its ports and registers is specified in *Yardang-LSC interface*, and how it works inside in
 *Yardang-LSC specification*.
 
-The final database is that of run F2 of the run table, the detailed route R2 made with the flow of the
-record *Closure*. The whole sign-off run SO3 judges it. These misses are open on F2:
+The final database is that of run F3 of the run table, the detailed route R5 of the fifth clean build
+without the timing ECO. The whole sign-off run SO5 judges it. These misses are open on F3:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 58 18
 
    * - Check
-     - Figure on F2
+     - Figure on F3
      - Judging run
    * - setup, functional mode
-     - -23.4 ps at SS
-     - SO3
-   * - hold, functional mode
-     - -3.0 ps at FF
-     - SO3
-   * - port register from the mean arrival
-     - ``u_lens_capture.pos_new_reg`` 65.4 ps after the mean ``clk`` arrival at SS and 52.9 ps at TT,
-       against 47.2 ps
-     - SO3
-   * - clock-pin slew
-     - 84.1 ps at TT against 60 ps, down from 183.0 ps in run SO2
-     - SO3
-   * - static IR drop
-     - ``VSS`` 2.54% against 2.4%
-     - SO3
+     - -21.9 ps at SS, 14 endpoints
+     - SO5
+   * - hold, both modes
+     - -4.1 ps at FF at the scan input of ``u_row_setup.row_a[122]_reg``
+     - SO5
+   * - slew
+     - 17 pins over 320 ps at SS, worst 341.1 ps at ``output388/A``
+     - SO5
 
-Shift-mode hold passes on F2, by 33.4 ps at SS and 11.4 ps at FF in the flow's shift-mode report of the
-final stage. The final stage reports no slew or capacitance violation on F2.
+Port-register budgets, clock-pin slew (38.0 ps at TT) and static IR drop (``VSS`` 1.83%, ``VDD`` 1.34%
+against 2.4%) pass on F3.
 
 Figures that rest on the macros' typical-only timing view, or on their power, are estimates.
 
@@ -461,21 +454,22 @@ edge at the block's mean arrival, which lies this far behind the edge at the blo
      - TT
      - FF
    * - ``clk``
-     - 418.1
-     - 315.4
-     - 258.6
+     - 423.3
+     - 314.3
+     - 253.6
    * - ``pclk``
-     - 122.9
-     - 91.1
-     - 73.4
+     - 123.4
+     - 91.3
+     - 73.3
 
-These are the sign-off figures of run SO2. A tree that is balanced to the clock pin instead would clock
-the outside registers about 418 ps early at SS. The output budgets would lose that much, which is nearly
+These are the sign-off figures of run SO5. A tree that is balanced to the clock pin instead would clock
+the outside registers about 423 ps early at SS. The output budgets would lose that much, which is nearly
 all of pixel output's 420 ps, and inputs could change before the block's registers have taken them.
 
 The block keeps the registers on its port paths near the mean, so that one reference serves every port.
-The limit is 5% of the period, 47.2 ps on ``clk``. Run SO2 measured 38.3 ps at SS, 28.0 ps at TT and
-22.3 ps at FF on ``clk``, and 7.0 ps at SS on ``pclk``.
+The limit is 5% of the period, 47.2 ps on ``clk``, and sign-off's port-register check passes on F3 (run
+SO5). The project's clock check puts the 407 port registers on ``clk`` within 38.9 ps of each other at SS,
+32.8 ps at TT and 30.6 ps at FF.
 
 The timing model counts its arcs from the ``clk`` and ``pclk`` pins and carries the insertion delay as
 minimum and maximum clock-tree-path values on both pins. In a chip timing run with the model, you time
@@ -512,8 +506,8 @@ check. The hand-off constraints carry these exceptions, so keep them whenever yo
 netlist.
 
 ``clk`` enters at the middle of the south edge, below the unit clock gates at the centre of the core. At
-SS its insertion delay runs from 311.4 to 548.2 ps, a skew of 177.4 ps over 8,811 sinks, and that of
-``pclk`` from 106.9 to 142.2 ps (run F1). Clock gating is internal, and you supply free-running clocks.
+SS its insertion delay runs from 364.6 to 501.1 ps, a skew of 136.5 ps over 8,811 sinks, and that of
+``pclk`` from 116.2 to 130.5 ps (run F3, project's clock check). Clock gating is internal, and you supply free-running clocks.
 
 
 Resets
@@ -590,10 +584,10 @@ The scan flop of the kit has only a QN output, so data inverts at every flop and
 inverts as a whole. The longest chain takes 226 shift cycles, 2.26 us at 100 MHz. The scan-stitch stage
 writes each chain's flops in order into ``build/yardang_lsc/scan_chains.json``, with its ports, clock,
 length and inversion. The chain check on the final database and the scan shift simulation on the final
-netlist passed in run F1 (``make chain-check``, ``make scan-check``).
+netlist passed in run F3 (``make chain-check``, ``make scan-check``).
 
-Shift-mode hold from the ``scan_in`` ports passes on the final database of run F2, by 33.4 ps at SS
-and 11.4 ps at FF. The flow's constraints (``constraints/flow.sdc``) leave ``scan_en`` free, so every
+Shift-mode hold from the ``scan_in`` ports passes on the final database of run F3. One flop-to-flop scan
+path inside the row-setup unit misses hold by 4.1 ps at FF (see the table at the top of this page). The flow's constraints (``constraints/flow.sdc``) leave ``scan_en`` free, so every
 hold repair of the flow covers the scan paths and the scan inputs together with the functional paths.
 
 
@@ -648,7 +642,7 @@ in progress and no beat is in the block. The sequence is:
    frames pass at unity gain until the new grid becomes active (``STATUS`` bit 2).
 
 While BIST runs, ``pix_in_ready`` stays low and no AXI request is sent. Lens reports are captured, and APB
-accesses proceed. The bench's ``mbist`` run passed on the final netlist in run SO2.
+accesses proceed. The bench's ``mbist`` run passed on the final netlist in run SO5.
 
 
 Supply
@@ -693,14 +687,14 @@ over these points. A different bump map needs the drop run again.
      - Value
      - Run
    * - power at full load (``test=full_load``, TT, extracted wires)
-     - 95.66 mW, of which 78.42 mW is the macros (estimate)
-     - SO2
+     - 95.55 mW, of which 78.38 mW is the macros (estimate)
+     - SO5
    * - standard-cell power at full load, partial load and idle (TT)
-     - 17.192, 5.147 and 2.213 mW
-     - F1
+     - 17.126, 5.111 and 2.136 mW
+     - F3
    * - static drop at full-load power, limit 2.4%
-     - ``VDD`` 2.28% (16.0 mV), ``VSS`` 2.50% (17.5 mV)
-     - SO2
+     - ``VDD`` 1.34% (9.4 mV), ``VSS`` 1.83% (12.8 mV)
+     - SO5
 
 The block's drop counts from the bump pads down to the cells. Any drop above the pads, in the bumps and
 the package, adds to it.
@@ -742,11 +736,13 @@ One session a corner then writes the timing model. It reads the functional const
 every arc. When an input of the final stage has changed, make rebuilds the final database first, and
 ``make gds`` streams the layout.
 
-The final database comes from the timing ECO's database by default (``FINAL_SOURCE=5_2_eco``). The timing
-ECO's route did not finish, so run F2 was made from the detailed route with ``FINAL_SOURCE=5_route``.
+The final database comes from the detailed route by default (``FINAL_SOURCE=5_route``). The timing ECO's
+database (``FINAL_SOURCE=5_2_eco``) is taken only on request, because its reroute of the whole block read
+worse at SS than the route that it started from (run E5 in the record "Closure").
 
-The views and reports in the table below were built and checked on the final database of run F1. They are
-to be rebuilt on the database of run F2 with ``make handoff``.
+The views and reports in the table below were rebuilt and checked on the final database of run F3 by
+``make signoff``: the abstract check passed 29 items, and the timing models matched the block's own port
+timing at SS, TT and FF (1,414 arcs each, setup and hold within 0.002 ps, clock-to-output within 1.6 ps).
 
 .. list-table::
    :header-rows: 1
@@ -761,7 +757,7 @@ to be rebuilt on the database of run F2 with ``make handoff``.
        ``VSS`` pins on the M8 and M9 straps only
      - none
      - The LEF check compares the outline, the signal pins' names, layers and places, and the supply
-       pins with the database and the GDS. 29 items passed on the database of run F1.
+       pins with the database and the GDS. 29 items passed on the database of run F3.
    * - timing model
      - Liberty of the block's port timing, with the clock insertion as clock-tree-path values, written
        without the input driving cell, so its arcs start at the pins
@@ -778,26 +774,24 @@ to be rebuilt on the database of run F2 with ``make handoff``.
        reference registers written out, so they need no other script
      - references chosen at SS, TT and FF
      - not checked. The source of the functional constraints passed the sign-off constraint checks in
-       run SO2.
+       run SO5.
    * - netlist
      - Verilog of the final database, scan chains stitched
      - all
-     - Every bench run passed on it and it was proved equal to the synthesized netlist, run SO2. The
-       netlist that SO2 wrote from the same database is identical to this file.
+     - Every bench run passed on it and it was proved equal to the synthesized netlist, run SO5.
    * - GDS
      - layout of the final database with the kit's cells, and the macros as empty cells, since the kit
        has no layout for them
      - all
      - DRC passed on 77 of 384 windows and the metal and vias were traced to the cells' pins (ASAP7 has
-       no LVS deck), run SO2. The file was streamed again after that run from the same database, and
-       that copy was not judged.
+       no LVS deck), run SO5.
    * - power reports
      - power of ``full_load``, ``partial_load`` and ``idle`` split into clock tree, registers,
        combinational logic and leakage, with each macro at 3 mW while its chip enable is high, and the
        static IR drop of each rail, at full load also at 1.25 times its power against 3%
      - TT
-     - On the database of run F1, 22.41 mW at full load, and a drop at 1.25 times full load of 2.14% on
-       ``VDD`` and 2.04% on ``VSS``. The macro power is an estimate.
+     - On the database of run F3, 22.35 mW at full load, and a drop at 1.25 times full load of 1.07% on
+       ``VDD`` and 1.35% on ``VSS``. The macro power is an estimate.
 
 Both checks were seen to fail on a bad input, the model check on a changed arc and the LEF check on a
 moved pin.
@@ -821,7 +815,8 @@ On F1 and F2 the ``m_axi_araddr`` outputs read 4 to 23 ps early, because the mod
 of wire between each pin and its driver into a pin capacitance, and a load outside then adds no delay
 through that wire's resistance. On F2 two arcs of ``m_axi_araddr[11]`` fell outside the tolerance at FF.
 The placement stage now puts every output port's buffer at the core's edge beside its pin, so that this
-wire is short; a final database with that placement has not yet been built.
+wire is short. On F3 every late clock-to-output arc of ``m_axi_araddr`` is within its tolerance
+(``m_axi_araddr[11]`` 0.5 ps early against 1.3 ps at SS), and the model check passes at all three corners.
 
 The models have these limits:
 

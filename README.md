@@ -9,53 +9,48 @@ ASAP7 at 1.06 GHz with fourteen `fakeram_256x64` macros.
 
 ![Final block](doc/figures/final.png)
 
-*The final database of run F2 of runs/runs.csv (the second detailed route, without the timing ECO), fill
-and decap left out: twelve corner banks in facing pairs on the west, the two working banks on the east, the
-blend spine between the corner-bank rows and the pixel lanes along the south. Flops are blue, buffers
-orange, clock gates red, other logic green. `make figure-final` draws it from the final DEF.*
+*The final database of run F3 of runs/runs.csv (the fifth clean build's detailed route, without the timing
+ECO), fill and decap left out: twelve corner banks in facing pairs on the west, the two working banks on the
+east, the blend spine between the corner-bank rows and the pixel lanes along the south. Flops are blue,
+buffers orange, clock gates red, other logic green. `make figure-final` draws it from the final DEF.*
 
-**Status: not signed off.** The latest whole sign-off run is SO3, on the final database of run F2 (the
-second pass, record "Closure" in `runs/`). It ends SIGNOFF OPEN: 25 checks pass and three (slack, clocks,
-ir) stay open, each a row of `signoff/pending`, and its figures fill the table below. The misses: setup at
-SS by 23.4 ps (12 endpoints, against 105.1 ps in SO2); hold by 10.4 ps at FF at one port register in both
-modes, which a leaf split clocks 65 ps late, and the same register over the 47.2 ps port-register limit;
-clock-pin slew 84.1 ps at TT against 60 ps at 6 pins (183.0 ps at 49 in SO2); and VSS drop 2.54% against
-2.4%. The project's clock check fails on the specification's skew budget.
+**Status: not signed off.** The latest whole sign-off run is SO5, recorded on the final database of run F3,
+which `make signoff` builds from a clean checkout (the fifth clean build, record "Closure" in `runs/`,
+section *Fifth pass*). SO5_VERDICT The open items are setup at SS by 21.9 ps (14 endpoints), hold at FF by 4.1 ps
+at one scan input of the row-setup unit in both modes, and 17 pins over the 320 ps slew limit at SS, each a
+row of `signoff/pending`. Port-register budgets, clock-pin slew (38.0 ps) and IR drop (VSS 1.83%, VDD 1.34%)
+now pass. The project's clock check still fails on the specification's skew budget of 60 ps (lane 96.1 ps
+at SS, row setup 93.2 ps, blend 79.3 ps and two more groups) and on 30 clock-tree pins over 60 ps at TT.
 
-The third and fourth passes are `make signoff` from a clean checkout with an empty build folder (record
-"Closure", sections *Third pass* and *Fourth pass*). They carry the grid fix for the VSS drop and four more
-fixes found on the second pass: repair rounds at global route, far clock sinks split in groups (one buffer
-had served registers 160 um apart), output buffers beside their pins, and a timing ECO that leaves a route
-meeting timing as it is. The fourth also pads every clock cell by six sites, since the third's detailed
-route (R3) stalled at 77 violations in a pile of 27 row-setup word gates and their tree roots. Both reached
-setup and hold at global route (+9.9 ps in G5, +8.5 ps in G6 at SS; +5.0 ps hold at FF), and neither
-detailed route ended within its session: R4 stalled at 48 violations after nine iterations and 4 h 10 min,
-all in one spot of the row-setup channel. So neither has a final database or a sign-off run, and release 1.0 is not cut. The RTL
-is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
+The fifth clean build's detailed route ended clean in 57 minutes, where the two before it had stalled for
+hours in the row-setup channel: the trees below the register-level gates now use the default routing rule
+instead of double spacing. Its timing ECO repaired setup and hold on the route's own wires, but its
+rerouted block read -44.0 ps at SS (run E5), so the final database comes from the detailed route. Release
+1.0 is not cut. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -23.4 ps at SS, 12 endpoints (sign-off); +8.5 ps at global route in the fourth clean build | SO3 on F2; G6 |
-| hold at SS, TT and FF | slack >= 0 | -10.4 ps at FF and -7.2 ps at TT at one port register in func and shift; shift hold from `scan_in` passes | SO3 on F2 |
-| port registers against the mean clock arrival | within 47 ps | 65.4 ps at SS and 52.9 ps at TT (two lens-capture registers on a split leaf) | SO3 on F2 |
-| clock-pin slew at TT | <= 60 ps | 84.1 ps, 6 of 8,883 pins over | SO3 on F2 |
-| slew and capacitance | Liberty and SDC | pass at SS, TT and FF | SO3 on F2 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -21.9 ps at SS, 14 of 19,029 endpoints (sign-off); +9.3 ps at global route | SO5 on F3; G7 |
+| hold at SS, TT and FF | slack >= 0 | -4.1 ps at FF at one row-setup scan input, in func and shift; +13.7 ps at SS, +4.5 ps at TT | SO5 on F3 |
+| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | SO5 on F3 |
+| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | SO5 on F3 |
+| slew and capacitance | Liberty and SDC | 17 pins over 320 ps at SS, worst 341.1 ps at `output388/A`; capacitance passes | SO5 on F3 |
 | pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
 | pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
 | full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,087 at synthesis, 77,648 logic cells in the final database | S1, b7f9e29; F2 |
-| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.7% final | F2, `make util-check` |
-| SLVT share of cells | <= 32% | 15.8% of logic cells | F2, `make vt-check` |
-| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F2, `make scan-check` |
-| partial-load and idle power against full load | <= 55%, <= 15% | 30.1%, 13.0% (final netlist, extracted wires, TT) | F2, `make power-ratio` |
-| power at full load | reported | 95.521 mW with the macros' Liberty; 22.41 mW with each macro at 3 mW while enabled (hand-off report on F1) | SO3 on F2 |
-| static IR drop at full load | <= 2.4% | VSS 2.54%, VDD within | SO3 on F2 |
-| DRC, LVS, antenna | clean | pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck) | SO3 on F2 |
+| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | SO5 on F3 |
+| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.5% final | F3, `make util-check` |
+| SLVT share of cells | <= 32% | 16.0% of logic cells | F3, `make vt-check` |
+| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F3, `make scan-check` |
+| partial-load and idle power against full load | <= 55%, <= 15% | 29.8%, 12.5% (final netlist, extracted wires, TT) | F3, `make power-ratio` |
+| power at full load | reported | 95.553 mW with the macros' Liberty (sign-off); 22.35 mW with each macro at 3 mW while enabled (hand-off report) | SO5 on F3; `make handoff-power` on F3 |
+| static IR drop at full load | <= 2.4% | VSS 1.83%, VDD 1.34% | SO5 on F3 |
+| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO5 on F3 |
 | line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO3, in CI |
-| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO3 on F2 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO5, in CI |
+| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO5 on F3 |
 
 ## Using the repository
 
