@@ -655,6 +655,13 @@ left about a third of R4's violations (147 against 419), and the route ended cle
 ran beside scratch runs of the tree stage, which accounts for part of its 34 and 48 minutes against
 R5's 15.7 and 19.3.
 
+With the route under an hour, ``make signoff`` from an empty build folder comes to about three hours at
+the pinned thread counts: synthesis 3.5 minutes, floorplan to placement 11.5 minutes, tree 1,001 s, global
+route 683 s, detailed route 3,470 s, then on F3 the final stage 162 s, the hand-off views 149 s, power and
+drop per workload 848 s, the sign-off run 41 minutes, and GDS, the hand-off checks and the project's
+checks 39 minutes more, the last while the ECO ran beside them. The timing ECO, when asked for, adds
+about an hour.
+
 The ECO on the clean route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -820,28 +827,30 @@ where 36 stopped at time 0 before, and the synthesized netlist is byte-identical
 What failed or went unchecked
 -----------------------------
 
-- The timing ECO's route did not finish in any run (see Timing ECO), so F2 has no ECO, and the setup,
-  hold, port-register and clock-slew misses that its repair had closed before rerouting stay open.
-- ``make signoff`` from a clean checkout did not reach its end in the third pass or the fourth. The third
-  pass's detailed route still had 77 violations after 3 h 50 min and eight iterations. The fourth pass's
-  (R4) had 48 after nine iterations and 4 h 10 min, all in one spot of 1.7 x 3.5 um in the row-setup
-  channel, and the end of the session stopped it. So neither build has an ECO, a final database, hand-off views, a sign-off run or
-  the project's checks, and the figures of both stop at global route. Their ECO path without changes,
-  the grouped leaf split, the output buffers beside their pins and the grid fix of class 6 have not yet
-  been seen on a routed database. The second pass began from the placed database of P2 and ran each
-  stage's script directly.
+- The timing ECO has not improved any routed database. E4's route of the touched nets stuck at 1,183
+  violations, and E5's reroute of the whole block read -44.0 ps at SS against the -21.9 ps of the route
+  that it started from. So the final database F3 has no ECO, and setup (-21.9 ps at SS), hold (-4.1 ps at
+  FF) and slew (17 pins over 320 ps at SS) stay open in ``signoff/pending``. Why E4's later iterations
+  found nothing to rip up was not read; whether a single route attempt (no DRT-1231 retry in the session)
+  would converge was not tried.
+- The sign-off run SO4 on F3 was started by ``make signoff`` in a copy of the build folder, with
+  ``FINAL_SOURCE=5_route`` on the command line, while the ECO ran again; the recorded run SO5 repeats it
+  on the same files. The fifth clean build reused synthesis, placement and the tree of the fourth (their
+  inputs unchanged, byte-identical outputs), so its stages from an empty folder are the fourth's up to
+  the tree and this pass's from global route; ``make signoff`` now takes the final database from the
+  detailed route by default, so that it rebuilds F3.
+- The first ECO rerun (E5) was killed by the kernel for lack of memory after 42 minutes, when it ran
+  beside SO4's checks; it was started again alone.
 - The clock-tree trial CT1 stopped its hold repair with RSZ-0064 at -22.6 ps on a shift path between two
   gated branches, each behind a chain of 13 delay buffers from the tree builder; global route's repair
   then met hold there (+5.0 ps in a trial on CT1's tree). Why the repair stopped at the tree was not found.
-- The ECO's report of timing on global-route estimates after rerouting was dropped: with the extracted
-  wires replaced by estimates it read -55.9 ps, which said nothing about routed nets.
-- Clock skew is over the specification's budget, and ``clock-check`` fails. On placement estimates at SS,
-  on the database of GT4, six groups are over 60 ps: lane 111.9, blend 99.5, row setup 98.9, free-running
-  94.5, tracker 83.5 and prefetch 61.9 ps. The trials CT3 to CT8 found no change that brings them within
-  it, and none is adopted.
+- Clock skew is over the specification's budget, and ``clock-check`` fails on F3: at SS lane 96.1, row
+  setup 93.2, blend 79.3, free-running 68.2 and tracker 66.6 ps against 60 ps, and 30 clock-tree buffer
+  inputs over 60 ps at TT (worst ``macro_clock_buffer_56051/A`` at 76.5 ps). The trials CT3 to CT11 found
+  no change that brings every group within it, and none is adopted. CT10 is the best (100.1 ps over every
+  clk pin on placement estimates, three groups within budget) and was not routed.
 - Padding the clock cells cost setup at the tree (-36.2 ps in C5 against -19.8 ps in C4, flow
-  constraints); global route's repair took it back to +8.5 ps (G5: +9.9 ps). Its effect on hold cells and
-  power has not been measured.
-- The timing model check fails at FF on two arcs of ``m_axi_araddr[11]`` on F2. Placement now puts the
-  output buffers beside their pins, which takes that wire out of the model's error, but no final database
-  with that placement exists yet.
+  constraints); global route's repair took it back. Its effect on hold cells and power has not been
+  measured.
+- The 31 ps that extraction took from global route's setup figure on R5 (G7 +9.3 ps, R5 -21.9 ps), where
+  R2 had matched within 1 ps, was not explained.
