@@ -753,6 +753,19 @@ VDD and 1.83% on VSS against 2.4%, so the grid fix of class 6 holds on a routed 
 violations on 77 windows), LVS, routing, the gate-level runs and the rest pass. Sign-off's setup and
 hold figures equal those that the ECO read on its own extraction of R5.
 
+With those three rows taken out of ``signoff/pending``, the recorded run SO5 on the same files ends
+SIGNOFF OPEN: 26 checks pass, and slack and electrical stay open under their rows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN yardang_lsc (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks on F3 (run by the same ``make signoff``) pass except ``clock-check``: four-state
+simulation on the RTL and the final netlist, scan shift through all 40 chains, SLVT 16.0% of logic
+cells, utilization 58.5%, chains, power ratios (partial load 29.8%, idle 12.5% of full load), the gate
+check with its planted BIST fault, the abstract check (29 items) and the timing-model check at SS, TT and
+FF (1,414 arcs each).
+
 Clock skew trials on the same tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -16,7 +16,7 @@ buffers orange, clock gates red, other logic green. `make figure-final` draws it
 
 **Status: not signed off.** The latest whole sign-off run is SO5, recorded on the final database of run F3,
 which `make signoff` builds from a clean checkout (the fifth clean build, record "Closure" in `runs/`,
-section *Fifth pass*). SO5_VERDICT The open items are setup at SS by 21.9 ps (14 endpoints), hold at FF by 4.1 ps
+section *Fifth pass*). It ends SIGNOFF OPEN: 26 checks pass, and slack and electrical stay open. The open items are setup at SS by 21.9 ps (14 endpoints), hold at FF by 4.1 ps
 at one scan input of the row-setup unit in both modes, and 17 pins over the 320 ps slew limit at SS, each a
 row of `signoff/pending`. Port-register budgets, clock-pin slew (38.0 ps) and IR drop (VSS 1.83%, VDD 1.34%)
 now pass. The project's clock check still fails on the specification's skew budget of 60 ps (lane 96.1 ps
