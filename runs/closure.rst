@@ -760,7 +760,9 @@ SIGNOFF OPEN: 26 checks pass, and slack and electrical stay open under their row
 
    SIGNOFF OPEN yardang_lsc (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's checks on F3 (run by the same ``make signoff``) pass except ``clock-check``: four-state
+The make that started SO5 was stopped by a kill aimed at another build just after it started the
+sign-off run, which went on to its end; the hand-off and project checks therefore ran only after SO4, on
+the same files. The project's checks on F3 pass except ``clock-check``: four-state
 simulation on the RTL and the final netlist, scan shift through all 40 chains, SLVT 16.0% of logic
 cells, utilization 58.5%, chains, power ratios (partial load 29.8%, idle 12.5% of full load), the gate
 check with its planted BIST fault, the abstract check (29 items) and the timing-model check at SS, TT and

@@ -50,4 +50,4 @@ CT11,2026-12-27,d3a37a8,clock tree trial on P3 (CT10 with copies of branch buffe
 F3,2026-12-27,d555d7d,final (from R5 without the ECO; a copy of the fifth clean build),-21.9,-114.9,-4.1,0,0,10685,77739,"FINAL_SOURCE=5_route in a copy of the build folder, run while the ECO was redone; record ""Closure"""
 SO4,2026-12-27,d3a37a8,whole sign-off run on F3,-21.9,-114.9,-4.1,0,0,10685,77739,"signoff run -j 8 (make signoff without --record), 41 minutes; SIGNOFF FAIL: 25 passed; real misses: setup -21.9 ps at SS (14 endpoints), hold -4.1 ps at FF (u_row_setup.row_a[122]_reg/SI; 3 endpoints in func, 5 in shift), 17 pins over the 320 ps slew limit at SS (worst output388/A 341.1 ps); the clocks and ir checks failed only on pending rows that no longer fail: port registers and clock-pin slew within limits (clock-pin slew 38.0 ps), IR drop VDD 1.34% and VSS 1.83% against 2.4%; DRC 0, LVS and routing pass; record ""Closure"""
 E5,2026-12-27,d3a37a8,timing ECO of R5 with the whole block rerouted (fifth clean build),-44.0,-796.8,-10.7,,0,,,"repair as E4 (setup +10.1 ps on R5's extracted wires), then two delay cells mended u_apb_regs.cfg_iris_bp[65]_reg/SI (hold +5.2 ps on the session's wires); 124 cells changed, 381 nets touched, every signal net rerouted along its guides; violations after iterations 0 to 7: 23,568, 4,257, 3,017, 108, 5, 1, 1, 0; 3,815 s in all; peak 33.6 GB; the final stage's extraction then read setup -44.0 ps at SS (TNS -796.8 ps) and hold -10.7 ps at FF, worse than R5 without the ECO; not used; record ""Closure"""
-SO5,2026-12-27,15a7168,whole sign-off run on F3 with --record,-21.9,-114.9,-4.1,0,0,10685,77739,"make signoff FINAL_SOURCE=5_route SIGNOFF_ARGS=--record in the copy of the fifth clean build, 28 minutes; SIGNOFF OPEN: 26 passed, open slack (setup -21.9 ps at SS, hold -4.1 ps at FF) and electrical (17 pins over 320 ps at SS), each a pending row; runs/signoff.csv written by it; record ""Closure"""
+SO5,2026-12-27,15a7168,whole sign-off run on F3 with --record,-21.9,-114.9,-4.1,0,0,10685,77739,"signoff run -j 8 --record, started by make signoff FINAL_SOURCE=5_route SIGNOFF_ARGS=--record in the copy of the fifth clean build (the make itself was stopped by a kill aimed at another build, so its hand-off and project checks ran only after SO4), 28 minutes; SIGNOFF OPEN: 26 passed, open slack (setup -21.9 ps at SS, hold -4.1 ps at FF) and electrical (17 pins over 320 ps at SS), each a pending row; runs/signoff.csv written by it; record ""Closure"""
