@@ -32,25 +32,25 @@ rerouted block read -44.0 ps at SS (run E5), so the final database comes from th
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -21.9 ps at SS, 14 of 19,029 endpoints (sign-off); +9.3 ps at global route | SO5 on F3; G7 |
-| hold at SS, TT and FF | slack >= 0 | -4.1 ps at FF at one row-setup scan input, in func and shift; +13.7 ps at SS, +4.5 ps at TT | SO5 on F3 |
-| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | SO5 on F3 |
-| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | SO5 on F3 |
-| slew and capacitance | Liberty and SDC | 17 pins over 320 ps at SS, worst 341.1 ps at `output388/A`; capacitance passes | SO5 on F3 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -21.9 ps at SS, 14 of 19,029 endpoints (sign-off); +9.3 ps at global route | SO5 on F3, 15a7168; G7 |
+| hold at SS, TT and FF | slack >= 0 | -4.1 ps at FF at one row-setup scan input, in func and shift; +13.7 ps at SS, +4.5 ps at TT | SO5 on F3, 15a7168 |
+| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | SO5 on F3, 15a7168 |
+| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | SO5 on F3, 15a7168 |
+| slew and capacitance | Liberty and SDC | 17 pins over 320 ps at SS, worst 341.1 ps at `output388/A`; capacitance passes | SO5 on F3, 15a7168 |
 | pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
 | pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
 | full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | SO5 on F3 |
-| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.5% final | F3, `make util-check` |
-| SLVT share of cells | <= 32% | 16.0% of logic cells | F3, `make vt-check` |
-| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F3, `make scan-check` |
-| partial-load and idle power against full load | <= 55%, <= 15% | 29.8%, 12.5% (final netlist, extracted wires, TT) | F3, `make power-ratio` |
-| power at full load | reported | 95.553 mW with the macros' Liberty (sign-off); 22.35 mW with each macro at 3 mW while enabled (hand-off report) | SO5 on F3; `make handoff-power` on F3 |
-| static IR drop at full load | <= 2.4% | VSS 1.83%, VDD 1.34% | SO5 on F3 |
-| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO5 on F3 |
+| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | SO5 on F3, 15a7168 |
+| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.5% final | F3 (d3a37a8), `make util-check` |
+| SLVT share of cells | <= 32% | 16.0% of logic cells | F3 (d3a37a8), `make vt-check` |
+| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F3 (d3a37a8), `make scan-check` |
+| partial-load and idle power against full load | <= 55%, <= 15% | 29.8%, 12.5% (final netlist, extracted wires, TT) | F3 (d3a37a8), `make power-ratio` |
+| power at full load | reported | 95.553 mW with the macros' Liberty (sign-off); 22.35 mW with each macro at 3 mW while enabled (hand-off report) | SO5 on F3, 15a7168; `make handoff-power` on F3, d3a37a8 |
+| static IR drop at full load | <= 2.4% | VSS 1.83%, VDD 1.34% | SO5 on F3, 15a7168 |
+| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO5 on F3, 15a7168 |
 | line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO5, in CI |
-| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO5 on F3 |
+| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO5 on F3, 15a7168 |
 
 ## Using the repository
 
