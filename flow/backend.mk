@@ -6,12 +6,13 @@ MODE_REPORT := $(FLOW)/report_mode.tcl constraints/func.sdc constraints/shift.sd
 HANDOFF := $(BUILD)/handoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts global_route route eco final gds handoff backend
+.PHONY: cts global_route route eco vt final gds handoff backend
 
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_global_route.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_2_eco.odb
+vt: $(BUILD)/5_3_vt.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 handoff: $(HANDOFF)/.written handoff-power
@@ -53,22 +54,55 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.hash
 	echo "detail_route took $$(( $$(date +%s) - start )) s"
 	@test -f $@ && touch $@
 
-# Timing ECO on the routed database: extract in one session, then repair and route the touched nets in another
-$(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(SDC_INPUTS) $(FLOW)/eco.tcl $(BACKEND) FORCE
+# Extracted wires of the detailed route, in a session of their own, since extraction drops the router's patches
+# from the session's database
+$(STAMPS)/extract.hash: $(BUILD)/5_route.odb $(SDC_INPUTS) $(FLOW)/eco.tcl $(BACKEND) FORCE
+	$(hash_inputs)
+
+$(BUILD)/5_route.spef: $(STAMPS)/extract.hash
+	@echo "extract: $(LOGS)/5_2_eco_extract.log"
+	@ECO_STEP=extract $(OPENROAD) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_extract.log 2>&1 || { tail -30 $(LOGS)/5_2_eco_extract.log; exit 1; }
+	@grep "extracted parasitics" $(LOGS)/5_2_eco_extract.log
+	@test -f $@ && touch $@
+
+# Timing ECO on the routed database: repair on the extracted wires and route the touched nets again
+$(STAMPS)/eco.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(SDC_INPUTS) $(FLOW)/eco.tcl $(BACKEND) FORCE
 	$(hash_inputs)
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.hash
-	@echo "eco: $(LOGS)/5_2_eco_extract.log $(LOGS)/5_2_eco.log"
+	@echo "eco: $(LOGS)/5_2_eco.log"
 	@start=$$(date +%s); \
-	ECO_STEP=extract $(OPENROAD) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco_extract.log 2>&1 || { tail -30 $(LOGS)/5_2_eco_extract.log; exit 1; }; \
 	ECO_STEP=repair NUM_THREADS=$(ROUTE_THREADS) $(OPENROAD) $(FLOW)/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail -30 $(LOGS)/5_2_eco.log; exit 1; }; \
 	echo "eco took $$(( $$(date +%s) - start )) s"
 	@test -f $@ && touch $@
 
-# Final database, DEF, netlist, parasitics and timing, from the detailed route. The timing ECO reroutes the whole
-# block and read 22 ps worse at SS than the route that it started from (run E5), so it is taken only on request
-# (FINAL_SOURCE=5_2_eco)
-FINAL_SOURCE ?= 5_route
+# Threshold-voltage ECO on the routed database: LVT and SLVT swaps that keep every wire, one corner and mode a
+# session, as sign-off times them. Setup and slew at SS, then hold at FF and TT in each mode, twice over
+VT_SESSIONS := setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift \
+    setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
+$(STAMPS)/vt.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc \
+        $(FLOW)/vt_eco.tcl $(COMMON) FORCE
+	$(hash_inputs)
+
+$(BUILD)/5_3_vt.odb: $(STAMPS)/vt.hash
+	@rm -f $@ $(BUILD)/reports/5_3_vt_swaps.txt
+	@echo "vt eco: $(LOGS)/5_3_vt_*.log"
+	@start=$$(date +%s); source=5_route; n=0; \
+	for session in $(VT_SESSIONS); do \
+	    n=$$((n + 1)); set -- $$(echo $$session | tr : ' '); \
+	    log=$(LOGS)/5_3_vt_$${n}_$$1_$$2_$$3.log; \
+	    VT_STEP=$$1 VT_CORNER=$$2 VT_SOURCE=$$source SDC_FILE=constraints/$$3.sdc $(OPENROAD) $(FLOW)/vt_eco.tcl \
+	        > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    grep -h "before:\|after [0-9]* swaps" $$log; \
+	    source=5_3_vt; \
+	done; \
+	echo "vt eco took $$(( $$(date +%s) - start )) s, $$(wc -l < $(BUILD)/reports/5_3_vt_swaps.txt) swaps"
+	@test -f $@ && touch $@
+
+# Final database, DEF, netlist, parasitics and timing, from the threshold-voltage ECO on the detailed route. The
+# timing ECO reroutes the whole block and read 22 ps worse at SS than the route that it started from (run E5), so
+# it is taken only on request (FINAL_SOURCE=5_2_eco); FINAL_SOURCE=5_route takes the route as it is
+FINAL_SOURCE ?= 5_3_vt
 export FINAL_SOURCE
 $(STAMPS)/final.hash: $(BUILD)/$(FINAL_SOURCE).odb $(SDC_INPUTS) $(FLOW)/final.tcl $(FLOW)/clock_report.tcl $(BACKEND) FORCE
 	$(hash_inputs)

@@ -1,0 +1,350 @@
+# Threshold-voltage ECO on the routed database: swap cells between the LVT and SLVT flavours of the same cell.
+# The kit's LVT and SLVT LEFs match pin for pin and differ only in the Vt implant layers, so every wire of the
+# detailed route stays as it is and no cell moves. The stage reads the route's extracted parasitics
+# (5_route.spef), whose nets the swaps leave unchanged.
+#
+# Each session loads one corner and one mode's constraints, as sign-off times them: in a session with several
+# corners the port budgets took another reference register (6 ps later at FF on R5) and a lens input's hold
+# check read 6 ps better than sign-off's. flow/backend.mk runs the sessions in turn on 5_3_vt:
+#   VT_STEP=setup  at SS: an LVT cell that drives a pin over its Liberty slew limit becomes SLVT. Then for each
+#                  endpoint short of the setup margin, LVT cells on its worst path become SLVT, slowest stage
+#                  first, while the endpoint gains and no hold check through the cell falls short. Where that is
+#                  not enough, the capturing cell itself (an SLVT clock gate needs 17 ps less setup on its enable
+#                  at SS) and then the LVT clock cells that only the launching register's branch holds, at most
+#                  four from the register, become SLVT while the corner's setup misses in all shrink
+#   VT_STEP=hold   at TT or FF: for each endpoint short of the hold margin, SLVT cells on its data path become
+#                  LVT, then LVT clock cells that only the capturing register's branch holds become SLVT, at most
+#                  four from the register, while the miss shrinks and the corner's hold misses in all do not grow.
+#                  The next setup session mends any setup that these swaps took
+# Every swap is kept only where it helps its own check, and is logged with its effect.
+source [file dirname [info script]]/common.tcl
+set step $::env(VT_STEP)
+set corner $::env(VT_CORNER)
+set source_stage $::env(VT_SOURCE)
+set mode [file rootname [file tail $::env(SDC_FILE)]]
+set tag "vt $step $corner $mode:"
+
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+read_liberty $macro_lib
+read_db $build_dir/$source_stage.odb
+# Read the wires before the constraints, as sign-off does: the port budgets take their reference register from
+# the clock arrivals when the constraints are read, and with the constraints read first a lens input's hold
+# check on R5 read 7.4 ps worse than sign-off's
+read_spef $build_dir/5_route.spef
+set ::clock_tree_built 1
+read_constraints
+
+set setup_margin 3.0
+set hold_margin 2.0
+set swaps {}
+
+proc worst_setup {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+proc worst_hold {} {
+    return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+proc hold_tns {} {
+    return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+puts [format "%s before: setup %.1f ps, hold %.1f ps (%.1f ps in all)" $tag [worst_setup] [worst_hold] [hold_tns]]
+
+# The other flavour of a cell, or "" where the cell has none or the flow keeps it out of use
+proc other_flavour {master_name to} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master_name -> base from] || $from eq $to} {
+        return ""
+    }
+    set name ${base}_ASAP7_75t_$to
+    foreach pattern $::dont_use {
+        if {[string match $pattern $name]} {
+            return ""
+        }
+    }
+    set cells [get_lib_cells -quiet */$name]
+    if {![llength $cells]} {
+        return ""
+    }
+    return [lindex $cells 0]
+}
+proc flavour {inst} {
+    set vt ""
+    regexp {_ASAP7_75t_(L|SL)$} [get_property $inst ref_name] -> vt
+    return $vt
+}
+proc swap {inst to} {
+    set from [get_property $inst ref_name]
+    set cell [other_flavour $from $to]
+    if {$cell eq ""} {
+        return ""
+    }
+    replace_cell $inst $cell
+    return $from
+}
+proc undo {inst from} {
+    replace_cell $inst [lindex [get_lib_cells */$from] 0]
+}
+proc log_swap {inst from effect} {
+    set entry [list $::step $::corner $::mode [get_full_name $inst] $from [get_property $inst ref_name] $effect]
+    lappend ::swaps $entry
+    puts [format "%s %-48s %-22s -> %-22s %s" $::tag [get_full_name $inst] $from [get_property $inst ref_name] $effect]
+}
+
+# Worst slack of the paths through a cell's output pins, and of the paths to one endpoint
+proc slack_through {inst side} {
+    set pins [get_pins -of_objects $inst -filter "direction == output"]
+    set worst 1e9
+    foreach path_end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+proc endpoint_slack {pin side} {
+    set worst 1e9
+    foreach path_end [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return $worst
+}
+
+# An endpoint by name: a register or macro pin, or a port
+proc endpoint_object {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        return $pin
+    }
+    return [get_ports $name]
+}
+
+# Endpoints short of a margin, by name, read before any swap, since a swap frees the path objects
+proc short_endpoints {side margin} {
+    set names {}
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $margin -sort_by_slack] {
+        lappend names [get_full_name [get_property $path_end endpoint]]
+    }
+    return $names
+}
+
+# Cells on the data part of the worst path to an endpoint, with the delay of their stage, slowest first
+proc path_cells {endpoint side} {
+    set path_end [lindex [find_timing_paths -to [endpoint_object $endpoint] -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+    if {$path_end eq ""} {
+        return {}
+    }
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+            lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 1 $stages]
+}
+proc path_start {endpoint side} {
+    set path_end [lindex [find_timing_paths -to [endpoint_object $endpoint] -path_delay $side -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} {
+        return ""
+    }
+    return [get_full_name [get_cells -of_objects $start]]
+}
+
+# The clock cells from a register back to the clock port, nearest the register first
+proc clock_cells {register} {
+    set cells {}
+    set inst [sta::sta_to_db_inst [get_cells $register]]
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            set pin $iterm
+        }
+    }
+    for {set depth 0} {$pin ne "" && $depth < 40} {incr depth} {
+        set net [$pin getNet]
+        if {$net eq "NULL"} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend cells [$inst getName]
+        set pin ""
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {A CLK}} {
+                set pin $iterm
+            }
+        }
+    }
+    return $cells
+}
+
+# Pins over their slew limit, read from the limit report; a line that does not parse stops the stage
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} continue
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+            utl::error FLW 20 "slew report line not understood: $line"
+        }
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+if {$step eq "setup"} {
+    # Slew: the drivers of pins over their limit
+    set slew_pins [slew_violators]
+    puts "$tag [llength $slew_pins] pins over their slew limit"
+    set drivers {}
+    foreach pin $slew_pins {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    foreach name [dict keys $drivers] {
+        set inst [get_cells $name]
+        set hold_before [worst_hold]
+        set from [swap $inst SL]
+        if {$from eq ""} {
+            puts "$tag $name: no SLVT flavour of [get_property $inst ref_name] in use"
+            continue
+        }
+        if {[worst_hold] < min($hold_before, $hold_margin)} {
+            undo $inst $from
+            puts "$tag $name: kept $from, since SLVT cut hold to [format %.1f [worst_hold]] ps"
+            continue
+        }
+        log_swap $inst $from "slew"
+    }
+    puts "$tag [llength [slew_violators]] pins over their slew limit after the swaps"
+
+    # Setup, in rounds over the endpoints short of the margin
+    for {set round 1} {$round <= 3 && [worst_setup] < $setup_margin} {incr round} {
+        set mended 0
+        foreach endpoint [short_endpoints max $setup_margin] {
+            foreach stage [path_cells $endpoint max] {
+                lassign $stage name delay
+                set inst [get_cells $name]
+                if {[flavour $inst] ne "L"} continue
+                set before [endpoint_slack [endpoint_object $endpoint] max]
+                if {$before >= $setup_margin} break
+                set hold_before [worst_hold]
+                set from [swap $inst SL]
+                if {$from eq ""} continue
+                set after [endpoint_slack [endpoint_object $endpoint] max]
+                if {$after <= $before || ([slack_through $inst min] < $hold_margin && [worst_hold] < $hold_before)} {
+                    undo $inst $from
+                    continue
+                }
+                log_swap $inst $from [format "setup of %s %.1f -> %.1f ps (stage %.1f ps)" $endpoint $before $after $delay]
+                incr mended
+            }
+            # Where every data cell is SLVT and the endpoint is still short, LVT clock cells that only the launching
+            # register's branch holds become SLVT, at most four from the register, while the corner's setup misses
+            # in all shrink and its hold stays within the margin
+            set start [path_start $endpoint max]
+            if {$start eq "" || [endpoint_slack [endpoint_object $endpoint] max] >= $setup_margin} continue
+            set shared {}
+            set register ""
+            set candidates [lrange [clock_cells $start] 0 3]
+            if {[llength [get_pins -quiet $endpoint]]} {
+                set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+                set shared [clock_cells $register]
+                # The capturing cell first: an SLVT clock gate needs 17 ps less setup time on its enable at SS
+                set candidates [linsert $candidates 0 $register]
+            }
+            foreach name $candidates {
+                if {$name in $shared} break
+                set inst [get_cells $name]
+                if {[flavour $inst] ne "L"} continue
+                set before [endpoint_slack [endpoint_object $endpoint] max]
+                if {$before >= $setup_margin} break
+                set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+                set hold_before [worst_hold]
+                set from [swap $inst SL]
+                if {$from eq ""} continue
+                set after [endpoint_slack [endpoint_object $endpoint] max]
+                if {$after <= $before || [sta::time_sta_ui [sta::total_negative_slack_cmd max]] < $tns_before || \
+                        [worst_hold] < min($hold_before, $hold_margin)} {
+                    undo $inst $from
+                    continue
+                }
+                set part [expr {$name eq $register ? "capturing cell" : "launch clock"}]
+                log_swap $inst $from [format "setup of %s %.1f -> %.1f ps (%s)" $endpoint $before $after $part]
+                incr mended
+            }
+        }
+        if {!$mended} break
+    }
+} elseif {$step eq "hold"} {
+    for {set round 1} {$round <= 3 && [worst_hold] < $hold_margin} {incr round} {
+        set mended 0
+        foreach endpoint [short_endpoints min $hold_margin] {
+            # SLVT cells on the data path
+            foreach stage [path_cells $endpoint min] {
+                lassign $stage name delay
+                set inst [get_cells $name]
+                if {[flavour $inst] ne "SL"} continue
+                set before [endpoint_slack [endpoint_object $endpoint] min]
+                if {$before >= $hold_margin} break
+                set setup_before [worst_setup]
+                set from [swap $inst L]
+                if {$from eq ""} continue
+                set after [endpoint_slack [endpoint_object $endpoint] min]
+                if {$after <= $before || [worst_setup] < min($setup_before, $setup_margin)} {
+                    undo $inst $from
+                    continue
+                }
+                log_swap $inst $from [format "hold of %s %.1f -> %.1f ps (data path)" $endpoint $before $after]
+                incr mended
+            }
+            # LVT clock cells that only the capturing register's branch holds, at most four from the register
+            if {![llength [get_pins -quiet $endpoint]]} continue
+            set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
+            set shared {}
+            set start [path_start $endpoint min]
+            if {$start ne ""} {
+                set shared [clock_cells $start]
+            }
+            foreach name [lrange [clock_cells $register] 0 3] {
+                if {$name in $shared} break
+                set inst [get_cells $name]
+                if {[flavour $inst] ne "L"} continue
+                set before [endpoint_slack [endpoint_object $endpoint] min]
+                if {$before >= $hold_margin} break
+                set setup_before [worst_setup]
+                set tns_before [hold_tns]
+                set from [swap $inst SL]
+                if {$from eq ""} continue
+                set after [endpoint_slack [endpoint_object $endpoint] min]
+                if {$after <= $before || [hold_tns] < $tns_before || [worst_setup] < min($setup_before, $setup_margin)} {
+                    undo $inst $from
+                    continue
+                }
+                log_swap $inst $from [format "hold of %s %.1f -> %.1f ps (capture clock)" $endpoint $before $after]
+                incr mended
+            }
+        }
+        if {!$mended} break
+    }
+} else {
+    utl::error FLW 21 "VT_STEP is $step: setup or hold"
+}
+
+# Append this session's swaps to the stage's list, and save
+set fh [open $report_dir/5_3_vt_swaps.txt a]
+foreach entry $swaps {
+    puts $fh [join $entry "\t"]
+}
+close $fh
+puts [format "%s after %d swaps: setup %.1f ps, hold %.1f ps (%.1f ps in all), %d pins over their slew limit" $tag \
+    [llength $swaps] [worst_setup] [worst_hold] [hold_tns] [llength [slew_violators]]]
+save_stage 5_3_vt
