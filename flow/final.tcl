@@ -7,8 +7,6 @@ if {[info exists ::env(FINAL_SOURCE)] && $::env(FINAL_SOURCE) ne ""} {
 }
 puts "final database from $source_stage"
 open_stage_corners $source_stage
-set ::clock_tree_built 1
-read_constraints
 set_parasitics
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
@@ -32,9 +30,12 @@ extract_parasitics -ext_model_file $rules
 puts "extracted parasitics in [expr {[clock seconds] - $start}] s"
 write_spef $build_dir/6_final.spef
 
-# Time each corner on the extracted wires
+# Time each corner on the extracted wires, read before the constraints as sign-off reads them, since the port
+# budgets take their reference register from the clock arrivals when the constraints are read
 read_spef -corner slow $build_dir/6_final.spef
 read_spef -corner fast $build_dir/6_final.spef
+set ::clock_tree_built 1
+read_constraints
 set stage_name 6_final
 report_corners $stage_name $report_dir/${stage_name}_summary.txt
 report_corner_paths $report_dir/${stage_name}_paths.txt
