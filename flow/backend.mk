@@ -78,10 +78,15 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/eco.hash
 
 # Threshold-voltage ECO on the routed database: LVT and SLVT swaps that keep every wire, one corner and mode a
 # session, as sign-off times them. Setup and slew at SS, then hold at FF and TT in each mode, twice over
+# The sequential Liberty with the clock gates' CLK-to-GCLK arcs unconditional, for the ECO's sessions
+$(BUILD)/lib_icg/manifest: $(BUILD)/lib/.unpacked $(FLOW)/icg_liberty.py
+	python3 $(FLOW)/icg_liberty.py $(BUILD)/lib_icg $(BUILD)/lib/asap7sc7p5t_SEQ_*.lib
+	cd $(BUILD)/lib_icg && sha256sum asap7sc7p5t_SEQ_*.lib > manifest
+
 VT_SESSIONS := setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift \
     setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
-$(STAMPS)/vt.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc \
-        $(FLOW)/vt_eco.tcl $(COMMON) FORCE
+$(STAMPS)/vt.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/lib_icg/manifest constraints/func.sdc \
+        constraints/shift.sdc $(FLOW)/vt_eco.tcl $(COMMON) FORCE
 	$(hash_inputs)
 
 $(BUILD)/5_3_vt.odb: $(STAMPS)/vt.hash

@@ -24,7 +24,13 @@ set source_stage $::env(VT_SOURCE)
 set mode [file rootname [file tail $::env(SDC_FILE)]]
 set tag "vt $step $corner $mode:"
 
+# The sequential Liberty comes from the copies of flow/icg_liberty.py, whose clock-gate arcs carry no condition:
+# with the kit's own, OpenSTA passes no clock through a gate whose SE is held at 1, and the shift sessions left
+# every gated register untimed
 foreach lib [corner_libs $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib $build_dir/lib_icg/[file tail $lib]
+    }
     read_liberty $lib
 }
 read_liberty $macro_lib
