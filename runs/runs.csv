@@ -51,3 +51,7 @@ F3,2026-12-27,d555d7d,final (from R5 without the ECO; a copy of the fifth clean 
 SO4,2026-12-27,d3a37a8,whole sign-off run on F3,-21.9,-114.9,-4.1,0,0,10685,77739,"signoff run -j 8 (make signoff without --record), 41 minutes; SIGNOFF FAIL: 25 passed; real misses: setup -21.9 ps at SS (14 endpoints), hold -4.1 ps at FF (u_row_setup.row_a[122]_reg/SI; 3 endpoints in func, 5 in shift), 17 pins over the 320 ps slew limit at SS (worst output388/A 341.1 ps); the clocks and ir checks failed only on pending rows that no longer fail: port registers and clock-pin slew within limits (clock-pin slew 38.0 ps), IR drop VDD 1.34% and VSS 1.83% against 2.4%; DRC 0, LVS and routing pass; record ""Closure"""
 E5,2026-12-27,d3a37a8,timing ECO of R5 with the whole block rerouted (fifth clean build),-44.0,-796.8,-10.7,,0,,,"repair as E4 (setup +10.1 ps on R5's extracted wires), then two delay cells mended u_apb_regs.cfg_iris_bp[65]_reg/SI (hold +5.2 ps on the session's wires); 124 cells changed, 381 nets touched, every signal net rerouted along its guides; violations after iterations 0 to 7: 23,568, 4,257, 3,017, 108, 5, 1, 1, 0; 3,815 s in all; peak 33.6 GB; the final stage's extraction then read setup -44.0 ps at SS (TNS -796.8 ps) and hold -10.7 ps at FF, worse than R5 without the ECO; not used; record ""Closure"""
 SO5,2026-12-27,15a7168,whole sign-off run on F3 with --record,-21.9,-114.9,-4.1,0,0,10685,77739,"signoff run -j 8 --record, started by make signoff FINAL_SOURCE=5_route SIGNOFF_ARGS=--record in the copy of the fifth clean build (the make itself was stopped by a kill aimed at another build, so its hand-off and project checks ran only after SO4), 28 minutes; SIGNOFF OPEN: 26 passed, open slack (setup -21.9 ps at SS, hold -4.1 ps at FF) and electrical (17 pins over 320 ps at SS), each a pending row; runs/signoff.csv written by it; record ""Closure"""
+V1,2026-12-27,d8e6e0b,threshold-voltage ECO of R5 (first run of the stage; not used),3.2,0.0,2.0,,,,,"43 LVT/SLVT swaps (2 slew, 33 setup, 8 hold), 584 s at 8 threads, no wire changed; its shift sessions read the kit's sequential Liberty and timed no gated register (shift hold +7.7 ps at FF in its own session); sign-off probe --only slack,electrical on its final database: setup +3.2 ps and slew pass, hold -1.2 ps in shift at FF from scan_in[8]; record ""Closure"""
+V2,2026-12-27,5c125dd,threshold-voltage ECO of R5 with unconditional clock-gate arcs,3.2,0.0,2.0,,,,,"47 LVT/SLVT swaps (2 slew, 33 setup, 12 hold), 560 s at 8 threads, no wire changed; hold +2.0 ps at FF in both modes in its own sessions; record ""Closure"""
+F4,2026-12-27,5c125dd,final (from V2),3.2,0.0,2.0,0,0,10685,77739,"sign-off probe --only slack,electrical: both pass (setup +3.2 ps at SS, hold +2.0 ps at FF); record ""Closure"""
+SO6,2026-12-27,9362510,whole sign-off run on F4 with --record,3.2,0.0,2.0,0,0,10685,77739,"make signoff SIGNOFF_ARGS=--record in a clean checkout whose build folder held the fifth clean build (extract, Vt ECO, final, GDS, hand-off redone); SIGNOFF PASS: 28 passed; hold +7.6 ps at TT, +12.2 ps at SS; power 95.57 mW; IR 1.83%; project checks pass except clock-check (lane 96.1, row setup 93.2, blend 79.3, tracker 66.6, free-running 63.1 ps at SS); runs/signoff.csv from this run; record ""Closure"""

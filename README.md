@@ -9,48 +9,53 @@ ASAP7 at 1.06 GHz with fourteen `fakeram_256x64` macros.
 
 ![Final block](doc/figures/final.png)
 
-*The final database of run F3 of runs/runs.csv (the fifth clean build's detailed route, without the timing
-ECO), fill and decap left out: twelve corner banks in facing pairs on the west, the two working banks on the
-east, the blend spine between the corner-bank rows and the pixel lanes along the south. Flops are blue,
-buffers orange, clock gates red, other logic green. `make figure-final` draws it from the final DEF.*
+*The final database of run F4 of runs/runs.csv (the fifth clean build's detailed route after the
+threshold-voltage ECO), fill and decap left out: twelve corner banks in facing pairs on the west, the two
+working banks on the east, the blend spine between the corner-bank rows and the pixel lanes along the south.
+Flops are blue, buffers orange, clock gates red, other logic green. `make figure-final` drew it from F4's
+DEF, byte for byte the picture of F3, since the ECO changed only cells' threshold-voltage flavours.*
 
-**Status: not signed off.** The latest whole sign-off run is SO5, recorded on the final database of run F3,
-which `make signoff` builds from a clean checkout (the fifth clean build, record "Closure" in `runs/`,
-section *Fifth pass*). It ends SIGNOFF OPEN: 26 checks pass, and slack and electrical stay open. The open items are setup at SS by 21.9 ps (14 endpoints), hold at FF by 4.1 ps
-at one scan input of the row-setup unit in both modes, and 17 pins over the 320 ps slew limit at SS, each a
-row of `signoff/pending`. Port-register budgets, clock-pin slew (38.0 ps) and IR drop (VSS 1.83%, VDD 1.34%)
-now pass. The project's clock check still fails on the specification's skew budget of 60 ps (lane 96.1 ps
-at SS, row setup 93.2 ps, blend 79.3 ps and two more groups) and on 30 clock-tree pins over 60 ps at TT.
+**Status: signed off, release 1.0 not cut.** The whole sign-off run SO6, recorded by `make signoff
+SIGNOFF_ARGS=--record` in a clean checkout at commit 9362510, ends SIGNOFF PASS: 28 checks pass, and
+frozen, antenna, rebuilt, levels, faults and record are not applicable. Its final database is that of run F4:
+the fifth clean build's detailed route (R5) after the threshold-voltage ECO (V2), which swaps 47 cells
+between the LVT and SLVT flavours of the same cell and keeps every wire. The build folder came from the
+fifth clean build (every stage's inputs unchanged, so make redid only the new ECO and the stages after it);
+record "Closure" in `runs/`, section *Sixth pass*.
 
-The fifth clean build's detailed route ended clean in 57 minutes, where the two before it had stalled for
-hours in the row-setup channel: the trees below the register-level gates now use the default routing rule
-instead of double spacing. Its timing ECO repaired setup and hold on the route's own wires, but its
-rerouted block read -44.0 ps at SS (run E5), so the final database comes from the detailed route. Release
-1.0 is not cut. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
+```
+SIGNOFF PASS yardang_lsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+One item stays open, a row of `signoff/pending` that sign-off does not judge: the project's clock check
+fails on the specification's skew budget of 60 ps at SS in five register groups (lane 96.1 ps, row setup
+93.2 ps, blend 79.3 ps, tracker 66.6 ps, free-running 63.1 ps) and on 30 clock-tree buffer inputs over
+60 ps at TT. Release 1.0 waits on `make signoff` from an empty build folder. The RTL is frozen at commit
+b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | -21.9 ps at SS, 14 of 19,029 endpoints (sign-off); +9.3 ps at global route | SO5 on F3, 15a7168; G7 |
-| hold at SS, TT and FF | slack >= 0 | -4.1 ps at FF at one row-setup scan input, in func and shift; +13.7 ps at SS, +4.5 ps at TT | SO5 on F3, 15a7168 |
-| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | SO5 on F3, 15a7168 |
-| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | SO5 on F3, 15a7168 |
-| slew and capacitance | Liberty and SDC | 17 pins over 320 ps at SS, worst 341.1 ps at `output388/A`; capacitance passes | SO5 on F3, 15a7168 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | +3.2 ps at SS (+118.1 ps at TT, +162.3 ps at FF) | SO6 on F4, 9362510 |
+| hold at SS, TT and FF | slack >= 0 | +2.0 ps at FF, +7.6 ps at TT, +12.2 ps at SS, in func and shift | SO6 on F4, 9362510 |
+| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | SO6 on F4, 9362510 |
+| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | SO6 on F4, 9362510 |
+| slew and capacitance | Liberty and SDC | pass, no pin over its limit at SS, TT or FF | SO6 on F4, 9362510 |
 | pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
 | pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
 | full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | SO5 on F3, 15a7168 |
-| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.5% final | F3 (d3a37a8), `make util-check` |
-| SLVT share of cells | <= 32% | 16.0% of logic cells | F3 (d3a37a8), `make vt-check` |
-| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F3 (d3a37a8), `make scan-check` |
-| partial-load and idle power against full load | <= 55%, <= 15% | 29.8%, 12.5% (final netlist, extracted wires, TT) | F3 (d3a37a8), `make power-ratio` |
-| power at full load | reported | 95.553 mW with the macros' Liberty (sign-off); 22.35 mW with each macro at 3 mW while enabled (hand-off report) | SO5 on F3, 15a7168; `make handoff-power` on F3, d3a37a8 |
-| static IR drop at full load | <= 2.4% | VSS 1.83%, VDD 1.34% | SO5 on F3, 15a7168 |
-| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO5 on F3, 15a7168 |
+| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | SO6 on F4, 9362510 |
+| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.5% final | F4 (9362510), `make util-check` |
+| SLVT share of cells | <= 32% | 16.0% of logic cells (12,445 of 77,739) | F4 (9362510), `make vt-check` |
+| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F4 (9362510), `make scan-check` |
+| partial-load and idle power against full load | <= 55%, <= 15% | 29.9%, 12.5% (final netlist, extracted wires, TT) | F4 (9362510), `make power-ratio` |
+| power at full load | reported | 95.571 mW with the macros' Liberty (sign-off); 22.37 mW with each macro at 3 mW while enabled (hand-off report) | SO6 on F4, 9362510; `make handoff-power` on F4, 9362510 |
+| static IR drop at full load | <= 2.4% | 1.83% on the worst rail (sign-off); VSS 1.08%, VDD 0.86% with the hand-off power, 1.35% and 1.07% at 1.25 times it | SO6 on F4, 9362510; `make handoff-power` |
+| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO6 on F4, 9362510 |
 | line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO5, in CI |
-| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO5 on F3, 15a7168 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO6, in CI |
+| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO6 on F4, 9362510 |
 
 ## Using the repository
 
@@ -68,7 +73,7 @@ scan check. `.ci/run` installs what is missing and calls it.
 |---|---|
 | `make ci` | the checks above, from a clean build folder in about 20 minutes |
 | `make synth`, `floorplan`, `place` | the flow up to a stage; each stage is redone only when the content of its inputs changes |
-| `make cts`, `global_route`, `route`, `eco`, `final`, `gds` | clock tree, routing, the timing ECO on the routed database, the final database and netlist, and GDS (the final database comes from the detailed route; `FINAL_SOURCE=5_2_eco` takes the ECO's) |
+| `make cts`, `global_route`, `route`, `vt`, `eco`, `final`, `gds` | clock tree, routing, the threshold-voltage ECO and the timing ECO on the routed database, the final database and netlist, and GDS (the final database comes from the threshold-voltage ECO; `FINAL_SOURCE=5_route` takes the route as it is and `FINAL_SOURCE=5_2_eco` the timing ECO's) |
 | `make handoff` | LEF, Liberty per corner, SPEF, SDC per mode and netlist for chip integration, with the LEF and timing-model checks, and power and IR drop per workload (see *Yardang-LSC integration guide*) |
 | `make checks` | the project's own checks (four-state simulation, scan shift, Vt mix, utilization, chains, clock skew and slew against the specification's budget, power ratios, clock-gate enables and a planted BIST fault) |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and the project's checks |
