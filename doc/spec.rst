@@ -905,6 +905,13 @@ tracker's spread comes from one register, ``u_lens_tracker.corner_weight[32]_reg
 reaches 67 um from the rest of its cluster with a 186 ps clock edge. The clock-pin slew also misses its
 limit, at 183.0 ps at TT.
 
+On run F4's final database, the one that sign-off passes (run SO6), the clock-pin slew is 38.0 ps at TT and
+every port register lies within 38.9 ps of the mean at SS, but five register groups are over budget at
+SS: lane 96.1 ps, row setup 93.2 ps, blend 79.3 ps, tracker 66.6 ps and free-running 63.1 ps. The timing
+that the budget protects still closes: the threshold-voltage ECO swaps the cells on the paths that the
+excess skew costs (record "Closure", *Sixth pass*). The tree stays over budget and the clock check stays
+open in the pending list.
+
 
 Test
 ----
@@ -1665,7 +1672,9 @@ stand.
      - 58.8%
      - F1
 
-The sign-off ``rtl`` check finds 107 registers that differ from the RTL or have no partner in the
-final netlist (``u_blend.wb_wdata``, ``u_blend.total_carry`` and ``u_row_setup.data_weight``), while
-equivalence of the synthesized and final netlists and every bench run on both netlists pass. It stands
-open in the pending list and may still call for an RTL change.
+The sign-off ``rtl`` check first found 107 registers that differed from the RTL or had no partner in the
+final netlist (``u_blend.wb_wdata``, ``u_blend.total_carry`` and ``u_row_setup.data_weight``). The cause was
+synthesis, not the RTL: Yosys dropped the constant-zero bit 0 of the one-word array ``total_carry`` and
+numbered its other bits from 0 (record "Closure", *RTL against the final netlist*). A ``[[retimed]]`` entry of
+the sign-off configuration names that register with its reason, and the check passes on the final database of
+run F4 (run SO6). The RTL stays frozen.
