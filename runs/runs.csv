@@ -55,3 +55,4 @@ V1,2026-12-27,d8e6e0b,threshold-voltage ECO of R5 (first run of the stage; not u
 V2,2026-12-27,5c125dd,threshold-voltage ECO of R5 with unconditional clock-gate arcs,3.2,0.0,2.0,,,,,"47 LVT/SLVT swaps (2 slew, 33 setup, 12 hold), 560 s at 8 threads, no wire changed; hold +2.0 ps at FF in both modes in its own sessions; record ""Closure"""
 F4,2026-12-27,5c125dd,final (from V2),3.2,0.0,2.0,0,0,10685,77739,"sign-off probe --only slack,electrical: both pass (setup +3.2 ps at SS, hold +2.0 ps at FF); record ""Closure"""
 SO6,2026-12-27,9362510,whole sign-off run on F4 with --record,3.2,0.0,2.0,0,0,10685,77739,"make signoff SIGNOFF_ARGS=--record in a clean checkout whose build folder held the fifth clean build (extract, Vt ECO, final, GDS, hand-off redone); SIGNOFF PASS: 28 passed; hold +7.6 ps at TT, +12.2 ps at SS; power 95.57 mW; IR 1.83%; project checks pass except clock-check (lane 96.1, row setup 93.2, blend 79.3, tracker 66.6, free-running 63.1 ps at SS); runs/signoff.csv from this run; record ""Closure"""
+REL1,2026-12-27,9362510,release 1.0: whole sign-off run with --release on F4 built from an empty build folder,3.2,0.0,2.0,0,0,10685,77739,"make signoff from a clone at 9362510 with an empty build folder (its sign-off step stopped with SIGNOFF ERROR, since --release and --record can't share a run), then signoff run --release at 79f58a7, which adds SO6's record and changes no stage input; SIGNOFF PASS: 29 passed, record 21 of 21; 1,678 s; netlist, DEF and routed database byte for byte those of SO6's build; project checks pass except clock-check; record ""Release 1.0"""

@@ -15,47 +15,48 @@ working banks on the east, the blend spine between the corner-bank rows and the 
 Flops are blue, buffers orange, clock gates red, other logic green. `make figure-final` drew it from F4's
 DEF, byte for byte the picture of F3, since the ECO changed only cells' threshold-voltage flavours.*
 
-**Status: signed off, release 1.0 not cut.** The whole sign-off run SO6, recorded by `make signoff
-SIGNOFF_ARGS=--record` in a clean checkout at commit 9362510, ends SIGNOFF PASS: 28 checks pass, and
-frozen, antenna, rebuilt, levels, faults and record are not applicable. Its final database is that of run F4:
-the fifth clean build's detailed route (R5) after the threshold-voltage ECO (V2), which swaps 47 cells
-between the LVT and SLVT flavours of the same cell and keeps every wire. The build folder came from the
-fifth clean build (every stage's inputs unchanged, so make redid only the new ECO and the stages after it);
-record "Closure" in `runs/`, section *Sixth pass*.
+**Status: release 1.0, signed off.** Release 1.0 is the final database of run F4, built by `make signoff`
+from a clean checkout of commit 9362510 (tag `release-1.0`) with an empty build folder, and judged by
+`signoff run signoff/yardang_lsc.toml --release` (run REL1, record "Release 1.0" in `runs/`):
 
 ```
-SIGNOFF PASS yardang_lsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS yardang_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
+
+F4 is the fifth clean build's detailed route after the threshold-voltage ECO, which swaps 47 cells
+between the LVT and SLVT flavours of the same cell and keeps every wire (record "Closure", section *Sixth
+pass*). Sign-off cannot write its record in a release run, so the record `runs/signoff.csv` comes from run
+SO6, a whole sign-off run with `--record` on the same final database built from a cached build folder; the
+two builds' netlists and routed databases are byte for byte the same.
 
 One item stays open, a row of `signoff/pending` that sign-off does not judge: the project's clock check
 fails on the specification's skew budget of 60 ps at SS in five register groups (lane 96.1 ps, row setup
 93.2 ps, blend 79.3 ps, tracker 66.6 ps, free-running 63.1 ps) and on 30 clock-tree buffer inputs over
-60 ps at TT. Release 1.0 waits on `make signoff` from an empty build folder. The RTL is frozen at commit
-b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
+60 ps at TT. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | +3.2 ps at SS (+118.1 ps at TT, +162.3 ps at FF) | SO6 on F4, 9362510 |
-| hold at SS, TT and FF | slack >= 0 | +2.0 ps at FF, +7.6 ps at TT, +12.2 ps at SS, in func and shift | SO6 on F4, 9362510 |
-| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | SO6 on F4, 9362510 |
-| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | SO6 on F4, 9362510 |
-| slew and capacitance | Liberty and SDC | pass, no pin over its limit at SS, TT or FF | SO6 on F4, 9362510 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | +3.2 ps at SS (+118.1 ps at TT, +162.3 ps at FF) | REL1 on F4, 9362510 |
+| hold at SS, TT and FF | slack >= 0 | +2.0 ps at FF, +7.6 ps at TT, +12.2 ps at SS, in func and shift | REL1 on F4, 9362510 |
+| port registers against the mean clock arrival | within 47 ps | pass (sign-off); 38.9 ps at SS in the project's clock check | REL1 on F4, 9362510 |
+| clock-pin slew at TT | <= 60 ps | 38.0 ps at register and macro clock pins; 76.5 ps at 30 clock-tree buffer inputs (project's clock check) | REL1 on F4, 9362510 |
+| slew and capacitance | Liberty and SDC | pass, no pin over its limit at SS, TT or FF | REL1 on F4, 9362510 |
 | pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
 | pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
 | full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | SO6 on F4, 9362510 |
+| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,739 logic cells in the final database | REL1 on F4, 9362510 |
 | starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.5% final | F4 (9362510), `make util-check` |
 | SLVT share of cells | <= 32% | 16.0% of logic cells (12,445 of 77,739) | F4 (9362510), `make vt-check` |
 | scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F4 (9362510), `make scan-check` |
 | partial-load and idle power against full load | <= 55%, <= 15% | 29.9%, 12.5% (final netlist, extracted wires, TT) | F4 (9362510), `make power-ratio` |
-| power at full load | reported | 95.571 mW with the macros' Liberty (sign-off); 22.37 mW with each macro at 3 mW while enabled (hand-off report) | SO6 on F4, 9362510; `make handoff-power` on F4, 9362510 |
-| static IR drop at full load | <= 2.4% | 1.83% on the worst rail (sign-off); VSS 1.08%, VDD 0.86% with the hand-off power, 1.35% and 1.07% at 1.25 times it | SO6 on F4, 9362510; `make handoff-power` |
-| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO6 on F4, 9362510 |
+| power at full load | reported | 95.571 mW with the macros' Liberty (sign-off); 22.37 mW with each macro at 3 mW while enabled (hand-off report) | REL1 on F4, 9362510; `make handoff-power` on F4, 9362510 |
+| static IR drop at full load | <= 2.4% | 1.83% on the worst rail (sign-off); VSS 1.08%, VDD 0.86% with the hand-off power, 1.35% and 1.07% at 1.25 times it | REL1 on F4, 9362510; `make handoff-power` on F4 |
+| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | REL1 on F4, 9362510 |
 | line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO6, in CI |
-| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO6 on F4, 9362510 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | REL1, in CI |
+| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | REL1 on F4, 9362510 |
 
 ## Using the repository
 
@@ -95,4 +96,4 @@ checkout.
 | `checks/` | the project's own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review |
-| `runs/` | the run table and the records of runs that decided something |
+| `runs/` | the run table, `signoff.csv` (sign-off's record), and the records of runs that decided something, the release record among them |
