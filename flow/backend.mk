@@ -28,7 +28,7 @@ define report_modes
 endef
 
 # Clock tree and post-tree repair
-$(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(SDC_INPUTS) $(FLOW)/cts.tcl $(FLOW)/clock_report.tcl $(MODE_REPORT) $(BACKEND) FORCE
+$(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(SDC_INPUTS) $(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/clock_report.tcl $(MODE_REPORT) $(BACKEND) FORCE
 	$(hash_inputs)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
