@@ -164,6 +164,19 @@ if {$widest > 200} {
     fault "net $widest_net drives $widest clock loads, so the tree does not reach them"
 }
 
+# A clock net named like an instance took no wire capacitance from the SPEF on the sixth build (a buffer
+# driving 1.2 fF of pins in the timing report against 11.3 fF of net in the SPEF), and the test above did
+# not see it, so such names fail on their own
+set clashes {}
+foreach db_net [sta::find_all_clk_nets] {
+    if {[[ord::get_db_block] findInst [$db_net getName]] ne "NULL"} {
+        lappend clashes [$db_net getName]
+    }
+}
+if {[llength $clashes]} {
+    fault "[llength $clashes] clock nets are named like an instance, so a SPEF may leave their wires out, first [lindex $clashes 0]"
+}
+
 # Return the clock gates between the root and a net, nearest the root first
 set gate_paths {}
 proc gate_path {db_net} {

@@ -912,6 +912,13 @@ that the budget protects still closes: the threshold-voltage ECO swaps the cells
 excess skew costs (record "Closure", *Sixth pass*). The tree stays over budget and the clock check stays
 open in the pending list.
 
+A variant of the tree stage (``make CLOCK_BALANCE=1``, record "Closure", *Seventh pass*) repairs every tree
+pin's slew to 55 ps at SS on the flow's estimate and then balances each group to 45 ps with buffers ahead
+of its early subtrees. Its one routed build named 143 clock nets like their buffers, and those nets took
+no wires from the extracted SPEF, so its figures are not valid (on them, blend and row setup stayed over
+budget at SS and hold missed by 1 ps at FF); the default stage is unchanged. No register is clocked early or late on purpose in either
+stage: every group is meant to meet its budget.
+
 
 Test
 ----

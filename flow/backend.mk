@@ -27,12 +27,16 @@ define report_modes
 	done
 endef
 
-# Clock tree and post-tree repair
-$(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(SDC_INPUTS) $(FLOW)/cts.tcl $(FLOW)/clock_balance.tcl $(FLOW)/clock_report.tcl $(MODE_REPORT) $(BACKEND) FORCE
+# Clock tree and post-tree repair. CLOCK_BALANCE=1 takes the stage with the group balance of the record
+# "Closure", section *Seventh pass*, which is not signed off; the default stage's inputs are as before
+CLOCK_BALANCE ?= 0
+CTS_STAGE := $(if $(filter 1,$(CLOCK_BALANCE)),cts_balance,cts)
+CTS_INPUTS := $(FLOW)/$(CTS_STAGE).tcl $(if $(filter 1,$(CLOCK_BALANCE)),$(FLOW)/clock_balance.tcl)
+$(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(SDC_INPUTS) $(CTS_INPUTS) $(FLOW)/clock_report.tcl $(MODE_REPORT) $(BACKEND) FORCE
 	$(hash_inputs)
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
-	$(call run_stage,cts,4_cts)
+	$(call run_stage,$(CTS_STAGE),4_cts)
 	$(call report_modes,4_cts)
 
 # Global routing and repair on the global routes

@@ -52,14 +52,15 @@ proc balance_walk {} {
     return $records
 }
 
-# Put a buffer of the given master ahead of some loads (db pins) of one clock net, at x y in dbu. This edits the
-# database directly, as the tree stage's other clock edits do: insert_buffer after a resize in the same round
-# stopped with EST-0104 (inconsistent parasitics state). The caller estimates the parasitics again
+# Put a buffer of the given master ahead of some loads (db pins) of one clock net, at x y in dbu; its output net
+# is named after it with _net, since a Verilog netlist can't hold a wire and an instance of one name. This edits
+# the database directly, as the tree stage's other clock edits do: insert_buffer after a resize in the same
+# round stopped with EST-0104 (inconsistent parasitics state). The caller estimates the parasitics again
 proc clock_insert_buffer {master loads x y name} {
     set block [ord::get_db_block]
     set net [[lindex $loads 0] getNet]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set new_net [odb::dbNet_create $block $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
     $new_net setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $new_net
@@ -226,7 +227,8 @@ set clock_pad_index 0
 # taking its latest past the group's latest less top margin; where a whole subtree can't move, its early
 # registers on the net itself get a buffer of their own and the nets below are looked at in turn. Padding
 # moves only early registers later, so no group's latest arrival and no insertion delay grows. budgets is a
-# dict of group kind (unit, free, macro) to window in ps; step is the delay planned for one buffer
+# dict of group kind (unit, free, macro) to window in ps, and optionally all to a common window over every
+# group (trial CT15); step is the delay planned for one buffer
 proc balance_clock_groups {budgets rounds step top_margin} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

@@ -157,9 +157,6 @@ proc rehang_late_port_registers {limit} {
         set driver [[$iterm getNet] getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^(leaf|clock)_split_} [[$driver getInst] getName]]} continue
         set leaf [[[$driver getInst] findITerm A] getNet]
-        if {[info exists ::split_homes] && [dict exists $::split_homes [[$driver getInst] getName]]} {
-            set leaf [dict get $::split_homes [[$driver getInst] getName]]
-        }
         $iterm disconnect
         $iterm connect $leaf
         puts [format "moved %s from %s back to %s: %.1f ps after the mean %.1f ps" [get_full_name $pin] \

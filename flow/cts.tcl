@@ -16,7 +16,7 @@ proc pad_clock_cells {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]
-            || [regexp {^(clkbuf_|clkload|delaybuf_|leaf_split|macro_clock_buffer_|clock_pad_|clock_slew_)} [$inst getName]]} {
+            || [regexp {^(clkbuf_|clkload|delaybuf_|leaf_split|macro_clock_buffer_)} [$inst getName]]} {
             lappend cells [$inst getName]
         }
     }
@@ -152,260 +152,14 @@ foreach net $clock_nets {
     incr split $added
     incr split_leaves
 }
-puts "split $split_leaves clock leaves onto $split buffers"
-
-# Return the mean SS arrival at the registers and macros below a net, through its buffers and clock gates but
-# not through split buffers, with each pin read once a round
-proc register_arrival {net} {
-    set arrivals {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                if {![string match leaf_split* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-                    lappend nets [[$inst findITerm Y] getNet]
-                }
-            } elseif {[string match ICG* $master]} {
-                if {[[$inst findITerm GCLK] getNet] ne "NULL"} {
-                    lappend nets [[$inst findITerm GCLK] getNet]
-                }
-            } elseif {[$iterm isClocked] || [[$inst getMaster] isBlock]} {
-                set name [$inst getName]/[[$iterm getMTerm] getName]
-                if {![dict exists $::pin_arrivals $name]} {
-                    dict set ::pin_arrivals $name [clock_pin_arrival [get_pins $name] slow]
-                }
-                set arrival [dict get $::pin_arrivals $name]
-                if {$arrival ne ""} {
-                    lappend arrivals $arrival
-                }
-            }
-        }
-    }
-    if {![llength $arrivals]} {
-        return ""
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-set pin_arrivals {}
-
-# Return the nets from a leaf up its branch, as far as the first buffer below the gate, delay chain or port
-# that starts the branch; a gate's own output is left out, since an ICGx1 drives a far wire slowly
-proc branch_nets {net} {
-    set nets {}
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]
-            || [regexp {^(delaybuf_|leaf_split|macro_clock_buffer_)} [$inst getName]]} break
-        lappend nets $net
-        set net [[$inst findITerm A] getNet]
-    }
-    return $nets
-}
-
-# Return the centre of a net's driver in dbu
-proc driver_centre {net} {
-    set box [[[$net getFirstOutput] getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Return the SS arrival at the output of a net's driver
-proc driver_arrival {net} {
-    set driver [$net getFirstOutput]
-    return [clock_pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow]
-}
-
-# Return the tap above a split buffer, past its repeater if it has one
-proc split_tap {buffer} {
-    set net [[$buffer findITerm A] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match leaf_split_feed* [[$driver getInst] getName]]} {
-        return [list [[[$driver getInst] findITerm A] getNet] 1]
-    }
-    return [list $net 0]
-}
-
-# Hang a split buffer on a tap net. A buffer more than twice the leaf limit from the tap gets a repeater 12 um
-# from the tap's driver towards it, so that the branch above carries one input and a short wire, and no repeater
-# lands in a pile of clock cells
-proc hang_split {buffer tap limit} {
-    set input [$buffer findITerm A]
-    set feed [[$input getNet] getFirstOutput]
-    if {$feed ne "NULL" && [string match leaf_split_feed* [[$feed getInst] getName]]} {
-        set repeater [$feed getInst]
-        set feed_net [$input getNet]
-        $input disconnect
-        $input connect [[$repeater findITerm A] getNet]
-        odb::dbInst_destroy $repeater
-        odb::dbNet_destroy $feed_net
-    }
-    $input disconnect
-    $input connect $tap
-    lassign [driver_centre $tap] tap_x tap_y
-    lassign [$buffer getLocation] x y
-    set length [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$length <= 2 * $limit} {
-        return 0
-    }
-    set block [ord::get_db_block]
-    set share [expr {12.0 * [$block getDbUnitsPerMicron] / $length}]
-    set name leaf_split_feed_[incr ::feed_index]
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
-    set feed_net [odb::dbNet_create $block $name]
-    [$repeater findITerm A] connect $tap
-    [$repeater findITerm Y] connect $feed_net
-    $input disconnect
-    $input connect $feed_net
-    $repeater setLocation [expr {round($tap_x + $share * ($x - $tap_x))}] [expr {round($tap_y + $share * ($y - $tap_y))}]
-    $repeater setPlacementStatus PLACED
-    return 1
-}
-set feed_index 0
-
-# Balance each split group against its own leaf: a split buffer on the leaf adds its delay and the far wire's,
-# 30 to 90 ps at SS, so each group moves up its branch to the tap whose arrival, with the wire and buffers to
-# the group, meets the leaf's own registers, or those of its branch where the leaf has none left. Both are read
-# at the registers, through any clock gate in the group or on the leaf, since gates on one leaf head trees of
-# different depth. Taps stay below the branch's gate or delay chain, so trimming the chains later moves a group
-# with its leaf
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-set homes {}
-set split_homes {}
-foreach inst [$block getInsts] {
-    if {[regexp {^leaf_split_[0-9]} [$inst getName]]} {
-        set leaf [[$inst findITerm A] getNet]
-        dict set homes [$inst getName] [list $leaf [branch_nets $leaf]]
-        dict set ::split_homes [$inst getName] $leaf
-    }
-}
-
-# Fit the delay from tap to group against distance, over the groups of registers alone as split
-estimate_parasitics -placement
-set pin_arrivals {}
-set sum_l 0.0
-set sum_d 0.0
-set sum_ll 0.0
-set sum_ld 0.0
-set count 0
-dict for {name home} $homes {
-    set buffer [$block findInst $name]
-    set tap [lindex $home 0]
-    set gated 0
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            set gated 1
-        }
-    }
-    if {$gated} continue
-    set arrival [register_arrival [[$buffer findITerm Y] getNet]]
-    set tap_arrival [driver_arrival $tap]
-    if {$arrival eq "" || $tap_arrival eq ""} continue
-    lassign [driver_centre $tap] tap_x tap_y
-    lassign [$buffer getLocation] x y
-    set length [expr {double(abs($x - $tap_x) + abs($y - $tap_y)) / $dbu}]
-    set delay [expr {$arrival - $tap_arrival}]
-    set sum_l [expr {$sum_l + $length}]
-    set sum_d [expr {$sum_d + $delay}]
-    set sum_ll [expr {$sum_ll + $length * $length}]
-    set sum_ld [expr {$sum_ld + $length * $delay}]
-    incr count
-}
-set slope [expr {($count * $sum_ld - $sum_l * $sum_d) / ($count * $sum_ll - $sum_l * $sum_l)}]
-set slope [expr {max(0.1, min(0.6, $slope))}]
-set repeater_delay 25.0
-puts [format "split groups: delay from tap %.2f ps/um over %d groups" $slope $count]
-
-# Read every group at once, then move those that miss their leaf by more than 8 ps; read again after each round.
-# The fourth round puts each group back on the best tap that it has seen, and the fifth only reads
-set best_taps {}
-for {set round 1} {$round <= 5} {incr round} {
-    estimate_parasitics -placement
-    set pin_arrivals {}
-    set moves {}
-    set worst 0.0
-    set worst_name ""
-    dict for {name home} $homes {
-        lassign $home leaf taps
-        set buffer [$block findInst $name]
-        set target ""
-        foreach net $taps {
-            set target [register_arrival $net]
-            if {$target ne ""} break
-        }
-        set arrival [register_arrival [[$buffer findITerm Y] getNet]]
-        if {$target eq "" || $arrival eq "" || ![llength $taps]} continue
-        set error [expr {$arrival - $target}]
-        if {abs($error) > abs($worst)} {
-            set worst $error
-            set worst_name $name
-        }
-        lassign [split_tap $buffer] current fed
-        if {![dict exists $best_taps $name] || abs($error) < [lindex [dict get $best_taps $name] 0]} {
-            dict set best_taps $name [list [expr {abs($error)}] $current]
-        }
-        if {$round == 4} {
-            lassign [dict get $best_taps $name] best_miss best_tap
-            if {$best_tap ne $current && abs($error) > $best_miss + 2.0} {
-                lappend moves $buffer $best_tap
-            }
-            continue
-        }
-        if {abs($error) <= 8.0 || $round == 5} continue
-        lassign [$buffer getLocation] x y
-        lassign [driver_centre $current] tap_x tap_y
-        set length [expr {double(abs($x - $tap_x) + abs($y - $tap_y)) / $dbu}]
-        set delay [expr {$arrival - [driver_arrival $current]}]
-        set best ""
-        foreach tap $taps {
-            set tap_arrival [driver_arrival $tap]
-            if {$tap_arrival eq ""} continue
-            lassign [driver_centre $tap] tap_x tap_y
-            set new_length [expr {double(abs($x - $tap_x) + abs($y - $tap_y)) / $dbu}]
-            set new_fed [expr {$new_length * $dbu > 2 * $leaf_limit}]
-            set predicted [expr {$tap_arrival + $delay + $slope * ($new_length - $length) + $repeater_delay * ($new_fed - $fed)}]
-            if {$best eq "" || abs($predicted - $target) < [lindex $best 0]} {
-                set best [list [expr {abs($predicted - $target)}] $tap $predicted]
-            }
-        }
-        lassign $best miss tap predicted
-        if {$tap ne $current && $miss < abs($error)} {
-            lappend moves $buffer $tap
-            puts [format "  round %d %s: %.1f ps against %.1f ps at %s, to %s for %.1f ps" $round $name $arrival $target \
-                [$current getName] [$tap getName] $predicted]
-        }
-    }
-    set repeaters 0
-    foreach {buffer tap} $moves {
-        incr repeaters [hang_split $buffer $tap $leaf_limit]
-    }
-    puts [format "split groups, round %d: worst miss %+.1f ps at %s, %d moved, %d through repeaters" $round $worst $worst_name \
-        [expr {[llength $moves] / 2}] $repeaters]
-    if {![llength $moves] && $round < 4} {
-        set round 3
-    }
-}
 pad_clock_cells
 detailed_placement
+puts "split $split_leaves clock leaves onto $split buffers"
 
 # Trim the delay chains that the tree builder added where the registers behind a chain arrive late
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
-
-# Repair the tree's slew first, so that the trimming and the macro-group gates' taps below count its buffers. The
-# limit is 55 ps at SS on placement estimates: on F4's routed tree, every tree pin so estimated at 55 ps or less
-# read at most 42.3 ps at TT, while a lone far load estimated at 57.3 ps read 60.4 ps
-source [file dirname [info script]]/clock_balance.tcl
-set clock_slew_limit 55.0
-lassign [repair_clock_slew $clock_slew_limit 5] sized split_nets
-puts "clock slew: $sized drivers sized up, $split_nets nets split"
-estimate_parasitics -placement
 puts "moved [rehang_late_port_registers [expr {0.04 * $clock_period}]] late port registers off their leaf splits"
 estimate_parasitics -placement
 set target [mean_clock_arrival clk slow]
@@ -564,16 +318,6 @@ estimate_parasitics -placement
 foreach pin $macro_pins {
     puts [format "macro clock %-48s %.1f ps at SS" [get_full_name $pin] [clock_pin_arrival $pin slow]]
 }
-
-# Balance each group within its window, then repair the slew of what the balance added. The windows leave 15 ps
-# of each 60 ps budget, and 10 ps of the macros' 30 ps, for the route and the repairs
-set clock_windows {unit 45 free 45 macro 20}
-set padded [balance_clock_groups $clock_windows 6 15.0 3.0]
-puts "clock balance: $padded buffers"
-lassign [repair_clock_slew $clock_slew_limit 2] sized split_nets
-puts "clock slew after the balance: $sized drivers sized up, $split_nets nets split"
-pad_clock_cells
-detailed_placement
 
 # Time with the built tree: read the constraints again so port budgets follow the mean clock arrival
 read_sdc $::env(SDC_FILE)

@@ -56,3 +56,14 @@ V2,2026-12-27,5c125dd,threshold-voltage ECO of R5 with unconditional clock-gate 
 F4,2026-12-27,5c125dd,final (from V2),3.2,0.0,2.0,0,0,10685,77739,"sign-off probe --only slack,electrical: both pass (setup +3.2 ps at SS, hold +2.0 ps at FF); record ""Closure"""
 SO6,2026-12-27,9362510,whole sign-off run on F4 with --record,3.2,0.0,2.0,0,0,10685,77739,"make signoff SIGNOFF_ARGS=--record in a clean checkout whose build folder held the fifth clean build (extract, Vt ECO, final, GDS, hand-off redone); SIGNOFF PASS: 28 passed; hold +7.6 ps at TT, +12.2 ps at SS; power 95.57 mW; IR 1.83%; project checks pass except clock-check (lane 96.1, row setup 93.2, blend 79.3, tracker 66.6, free-running 63.1 ps at SS); runs/signoff.csv from this run; record ""Closure"""
 REL1,2026-12-27,9362510,release 1.0: whole sign-off run with --release on F4 built from an empty build folder,3.2,0.0,2.0,0,0,10685,77739,"make signoff from a clone at 9362510 with an empty build folder (its sign-off step stopped with SIGNOFF ERROR, since --release and --record can't share a run), then signoff run --release at 79f58a7, which adds SO6's record and changes no stage input; SIGNOFF PASS: 29 passed, record 21 of 21; 1,678 s; netlist, DEF and routed database byte for byte those of SO6's build; project checks pass except clock-check; record ""Release 1.0"""
+CT12,2026-12-27,e6cac20,clock tree trial on P3 (CT10 with every tree pin's slew repaired to 60 ps at SS after the macro-group gates are hung and each group balanced to 45 ps; before repair),-159.7,-4941.2,-91.2,,,,,"scratch run at 4 threads, not adopted: flow estimate within 45 ps in every group after 84 balance buffers; clock check's estimate at SS blend 61.1, row setup 60.2 ps, the rest within 53.2 ps; the corner macros at 509.5 to 525.3 ps, late behind the slew repeaters added after their gate was hung; record ""Closure"""
+CT13,2026-12-27,e6cac20,clock tree trial on P3 (CT12 with the slew repair ahead of the chain trimming and the macro-group gates; before repair),-174.5,-5476.7,-90.5,,,,,"scratch run at 4 threads: 84 balance buffers; clock check's estimate at SS 105.0 ps over every clk pin, blend 61.1, row setup 60.2, prefetch 53.2, free-running 50.2, tracker 48.7, lane 33.0 ps, macros 455.1 to 461.6 ps; 37 tree pins over 60 ps at TT on that estimate; record ""Closure"""
+CT14,2026-12-27,e6cac20,clock tree trial on P3 (slew limit 50 ps and windows of 40 ps; after repair),-64.3,-704.3,19.5,,,,,"scratch run at 4 threads, not adopted: 59 drivers sized up, 32 nets split, 276 balance buffers; clock check's estimate at SS within budget in every group (worst free-running 57.8 ps), 11 tree pins over 60 ps at TT; before repair -202.9 ps; worst path u_row_setup.row_l0_1[307]_reg to u_lane1.diff10[16]_reg; 84 hold buffers; FF hold +8.4 ps; record ""Closure"""
+CT15,2026-12-27,e6cac20,clock tree trial on P3 (CT14 with a common window of 50 ps over every group; before repair),-211.3,-6727.8,-95.6,,,,,"scratch run at 4 threads, not adopted: 257 balance buffers; 75.4 ps over every clk pin on the check's estimate (CT14 101.8), blend 60.6 ps; a run with repair read -64.1 ps at _071673_/ENA after its setup repair and was stopped in its hold repair; record ""Closure"""
+CT16,2026-12-27,e6cac20,clock tree trial on P3 (CT15 with register-level gates of 200 registers or more cloned at their fourth-widest tree level; before repair),-235.8,-10329.3,-74.2,,,,,"scratch run at 4 threads, stopped: _071673_ cloned into 4 gates at level 1 and _087335_ into 12 at level 2; worst _071673__clone_3/ENA, whose enable now drives four gates across 114 um; record ""Closure"""
+C6,2026-12-27,45f73ff,clock tree (sixth build: slew repair to 55 ps and group balance to 45 ps in the tree stage),-50.9,-300.4,15.4,,,,,"8 threads, 1,438 s: 41 drivers sized up and 18 nets split, 16 delay buffers trimmed, 113 balance buffers in four rounds, 454 hold buffers; func mode -64.7 ps at SS, hold +9.6 ps at FF; clock check's estimate at SS free-running 69.1, row setup 56.0, blend 53.2 ps; record ""Closure"""
+G8,2026-12-27,45f73ff,global route of C6 after repair (sixth build),10.0,0.0,5.1,0,,,,"func mode after repair: setup +10.0 ps at SS, hold +5.1 ps at FF; shift +687.3/+9.7 ps; before repair -62.0 ps (flow constraints); 1,318 s; record ""Closure"""
+R6,2026-12-27,45f73ff,detailed route of G8 (sixth build),-31.0,,-13.7,0,0,,,"10 threads; violations after iterations 0 to 7: 24,046, 4,448, 3,212, 118, 15, 6, 6, 0; 3,407 s; peak 31.6 GB; setup and FF hold from the threshold-voltage ECO's first sessions on its extracted wires (shift FF hold -8.9 ps); clock check at SS: blend 72.3, row setup 62.0, prefetch 57.0, free-running 56.8, lane 50.3, tracker 32.3 ps; figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""
+V3,2026-12-27,45f73ff,threshold-voltage ECO of R6 (sixth build),3.6,0.0,-7.7,,,,,"184 swaps in 742 s at 8 threads; FF hold left at -7.7 ps in both modes (blend_gate_on_reg/SI behind a 17-buffer delay chain); figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""
+F5,2026-12-27,45f73ff,final (from V3; sixth build; not signed off),3.6,0.0,-7.7,0,0,,,"limit violations 0; clock check at SS blend 68.7, row setup 65.2, free-running 61.4 ps over 60, TT and FF within budget, no tree pin over 60 ps at TT (worst 53.6 ps); make signoff stopped before sign-off when the hand-off power simulation (Verilator) rejected nets named like their driving buffers; figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""
+V4,2026-12-27,45f73ff,threshold-voltage ECO of R6 with capture clock cells swapped up to the first shared cell (scratch),3.3,0.0,-1.0,,,,,"scratch run at 4 threads, 208 swaps in 938 s; FF hold -1.0 ps at three write-data inputs of u_corner_bank[5] (TNS -2.5 ps), SS hold -0.4 ps; the rule is not in the flow; figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""

@@ -32,7 +32,11 @@ two builds' netlists and routed databases are byte for byte the same.
 One item stays open, a row of `signoff/pending` that sign-off does not judge: the project's clock check
 fails on the specification's skew budget of 60 ps at SS in five register groups (lane 96.1 ps, row setup
 93.2 ps, blend 79.3 ps, tracker 66.6 ps, free-running 63.1 ps) and on 30 clock-tree buffer inputs over
-60 ps at TT. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
+60 ps at TT. A variant of the tree stage that balances each group (`make CLOCK_BALANCE=1`, record
+"Closure", section *Seventh pass*) was built and routed once, but 143 of its clock nets were named like
+their buffers and took no wires from the extracted SPEF, so its figures are not valid (on them, two groups
+stayed over budget and hold missed by 1 ps at FF). The names are mended and unbuilt; the variant is not the
+default and not signed off. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
@@ -74,7 +78,7 @@ scan check. `.ci/run` installs what is missing and calls it.
 |---|---|
 | `make ci` | the checks above, from a clean build folder in about 20 minutes |
 | `make synth`, `floorplan`, `place` | the flow up to a stage; each stage is redone only when the content of its inputs changes |
-| `make cts`, `global_route`, `route`, `vt`, `eco`, `final`, `gds` | clock tree, routing, the threshold-voltage ECO and the timing ECO on the routed database, the final database and netlist, and GDS (the final database comes from the threshold-voltage ECO; `FINAL_SOURCE=5_route` takes the route as it is and `FINAL_SOURCE=5_2_eco` the timing ECO's) |
+| `make cts`, `global_route`, `route`, `vt`, `eco`, `final`, `gds` | clock tree, routing, the threshold-voltage ECO and the timing ECO on the routed database, the final database and netlist, and GDS (the final database comes from the threshold-voltage ECO; `FINAL_SOURCE=5_route` takes the route as it is and `FINAL_SOURCE=5_2_eco` the timing ECO's; `CLOCK_BALANCE=1` takes the tree stage with the group balance, which is not signed off) |
 | `make handoff` | LEF, Liberty per corner, SPEF, SDC per mode and netlist for chip integration, with the LEF and timing-model checks, and power and IR drop per workload (see *Yardang-LSC integration guide*) |
 | `make checks` | the project's own checks (four-state simulation, scan shift, Vt mix, utilization, chains, clock skew and slew against the specification's budget, power ratios, clock-gate enables and a planted BIST fault) |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run and the project's checks |
