@@ -27,9 +27,10 @@ define report_modes
 	done
 endef
 
-# Clock tree and post-tree repair. CLOCK_BALANCE=1 takes the stage with the group balance of the record
-# "Closure", section *Seventh pass*, which is not signed off; the default stage's inputs are as before
-CLOCK_BALANCE ?= 0
+# Clock tree and post-tree repair. The default stage balances each register group to the specification's skew
+# budget (flow/cts_balance.tcl, record "Closure", sections *Seventh pass* and *Eighth pass*); CLOCK_BALANCE=0
+# takes the tree stage of release 1.0 (flow/cts.tcl) in its place
+CLOCK_BALANCE ?= 1
 CTS_STAGE := $(if $(filter 1,$(CLOCK_BALANCE)),cts_balance,cts)
 CTS_INPUTS := $(FLOW)/$(CTS_STAGE).tcl $(if $(filter 1,$(CLOCK_BALANCE)),$(FLOW)/clock_balance.tcl)
 $(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(SDC_INPUTS) $(CTS_INPUTS) $(FLOW)/clock_report.tcl $(MODE_REPORT) $(BACKEND) FORCE
@@ -94,7 +95,7 @@ $(STAMPS)/vt.hash: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(BUILD)/lib_icg/m
 	$(hash_inputs)
 
 $(BUILD)/5_3_vt.odb: $(STAMPS)/vt.hash
-	@rm -f $@ $(BUILD)/reports/5_3_vt_swaps.txt
+	@rm -f $@ $(BUILD)/reports/5_3_vt_swaps.txt $(BUILD)/reports/5_3_vt_setup_guard.txt
 	@echo "vt eco: $(LOGS)/5_3_vt_*.log"
 	@start=$$(date +%s); source=5_route; n=0; \
 	for session in $(VT_SESSIONS); do \

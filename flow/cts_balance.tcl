@@ -1,8 +1,9 @@
 # Clock tree and post-tree repair, with the group balance of the record "Closure", section *Seventh pass*:
 # split groups hung by their own leaf's arrival, every tree pin's slew repaired to 55 ps at SS, and each
 # register group balanced to a window of 45 ps by buffers ahead of its early subtrees (flow/clock_balance.tcl).
-# The stage runs in place of flow/cts.tcl with CLOCK_BALANCE=1. Its sixth clean build (runs C6 to V4) left
-# three groups over the budget at SS and hold 1.0 ps short at FF, so it is not the default and not signed off
+# It is the flow's tree stage (CLOCK_BALANCE=1, the default in flow/backend.mk); CLOCK_BALANCE=0 runs
+# flow/cts.tcl, the tree stage of release 1.0, in its place. Its seventh build (runs C7 to F8) met the budget in
+# every group on extracted wires
 source [file dirname [info script]]/corners.tcl
 
 # A port register moved back off a split buffer goes to the leaf that the split group belongs to, which the

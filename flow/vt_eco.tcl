@@ -10,13 +10,17 @@
 #                  endpoint short of the setup margin, LVT cells on its worst path become SLVT, slowest stage
 #                  first, while the endpoint gains and no hold check through the cell falls short. Where that is
 #                  not enough, the capturing cell itself (an SLVT clock gate needs 17 ps less setup on its enable
-#                  at SS) and then the LVT clock cells that only the launching register's branch holds, at most
-#                  four from the register, become SLVT while the corner's setup misses in all shrink
+#                  at SS) and then the LVT clock cells that only the launching register's branch holds, nearest the
+#                  register first, become SLVT while the corner's setup misses in all shrink
 #   VT_STEP=hold   at TT or FF: for each endpoint short of the hold margin, SLVT cells on its data path become
-#                  LVT, then LVT clock cells that only the capturing register's branch holds become SLVT, at most
-#                  four from the register, while the miss shrinks and the corner's hold misses in all do not grow.
-#                  The next setup session mends any setup that these swaps took
-# Every swap is kept only where it helps its own check, and is logged with its effect.
+#                  LVT, then LVT clock cells that only the capturing register's branch holds become SLVT, nearest
+#                  the register first, while the miss shrinks and the corner's hold misses in all do not grow.
+#                  The next setup session mends any setup that these swaps took, and no hold session swaps a
+#                  clock cell ahead of an endpoint that the last setup session left within 10 ps at SS
+# Every swap is kept only where it helps its own check, and is logged with its effect. A branch's clock cells are
+# taken up to the first cell that the other branch shares: a register behind one of the tree builder's delay chains
+# may need the chain itself (14 buffers ahead of the launching register of gate _071673_'s enable on the seventh
+# build; the write data of corner bank 5's macro in the sixth), where the four cells nearest it were SLVT already.
 source [file dirname [info script]]/common.tcl
 set step $::env(VT_STEP)
 set corner $::env(VT_CORNER)
@@ -45,6 +49,22 @@ read_constraints
 set setup_margin 3.0
 set hold_margin 2.0
 set swaps {}
+
+# Clock cells ahead of the registers and gates that a setup session left short of 10 ps at SS: a hold session,
+# which times FF or TT alone, leaves them as they are, since an SLVT cell there makes the capture earlier at SS
+# as well. On the seventh build a hold session's swap of delaybuf_155_clk, for a scan input 0.3 ps short of the
+# hold margin, took 2.5 ps of setup at SS from gate _071673_'s enable, after the last setup session
+set guard_file $report_dir/5_3_vt_setup_guard.txt
+set setup_guard [dict create]
+if {[file exists $guard_file]} {
+    set fh [open $guard_file]
+    foreach name [split [read $fh] \n] {
+        if {$name ne ""} {
+            dict set setup_guard $name 1
+        }
+    }
+    close $fh
+}
 
 proc worst_setup {} {
     return [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -162,13 +182,14 @@ proc path_start {endpoint side} {
     return [get_full_name [get_cells -of_objects $start]]
 }
 
-# The clock cells from a register back to the clock port, nearest the register first
+# The clock cells from a register or a macro back to the clock port, nearest it first
 proc clock_cells {register} {
     set cells {}
     set inst [sta::sta_to_db_inst [get_cells $register]]
     set pin ""
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
+        # CLK on a register or a clock gate, clk on a macro
+        if {[[$iterm getMTerm] getName] in {CLK clk}} {
             set pin $iterm
         }
     }
@@ -254,13 +275,13 @@ if {$step eq "setup"} {
                 incr mended
             }
             # Where every data cell is SLVT and the endpoint is still short, LVT clock cells that only the launching
-            # register's branch holds become SLVT, at most four from the register, while the corner's setup misses
-            # in all shrink and its hold stays within the margin
+            # register's branch holds become SLVT, nearest the register first, while the corner's setup misses in
+            # all shrink and its hold stays within the margin
             set start [path_start $endpoint max]
             if {$start eq "" || [endpoint_slack [endpoint_object $endpoint] max] >= $setup_margin} continue
             set shared {}
             set register ""
-            set candidates [lrange [clock_cells $start] 0 3]
+            set candidates [clock_cells $start]
             if {[llength [get_pins -quiet $endpoint]]} {
                 set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
                 set shared [clock_cells $register]
@@ -290,6 +311,19 @@ if {$step eq "setup"} {
         }
         if {!$mended} break
     }
+
+    # The clock cells that the hold sessions leave alone
+    set fh [open $guard_file a]
+    set guarded 0
+    foreach endpoint [short_endpoints max 10.0] {
+        if {![llength [get_pins -quiet $endpoint]]} continue
+        foreach name [clock_cells [get_full_name [get_cells -of_objects [get_pins $endpoint]]]] {
+            puts $fh $name
+            incr guarded
+        }
+    }
+    close $fh
+    puts "$tag $guarded clock cells ahead of endpoints short of 10 ps kept from the hold sessions"
 } elseif {$step eq "hold"} {
     for {set round 1} {$round <= 3 && [worst_hold] < $hold_margin} {incr round} {
         set mended 0
@@ -312,7 +346,7 @@ if {$step eq "setup"} {
                 log_swap $inst $from [format "hold of %s %.1f -> %.1f ps (data path)" $endpoint $before $after]
                 incr mended
             }
-            # LVT clock cells that only the capturing register's branch holds, at most four from the register
+            # LVT clock cells that only the capturing register's branch holds, nearest the register first
             if {![llength [get_pins -quiet $endpoint]]} continue
             set register [get_full_name [get_cells -of_objects [get_pins $endpoint]]]
             set shared {}
@@ -320,8 +354,9 @@ if {$step eq "setup"} {
             if {$start ne ""} {
                 set shared [clock_cells $start]
             }
-            foreach name [lrange [clock_cells $register] 0 3] {
+            foreach name [clock_cells $register] {
                 if {$name in $shared} break
+                if {[dict exists $setup_guard $name]} continue
                 set inst [get_cells $name]
                 if {[flavour $inst] ne "L"} continue
                 set before [endpoint_slack [endpoint_object $endpoint] min]
