@@ -2,7 +2,7 @@ Yardang-LSC integration guide
 =============================
 
 Yardang-LSC is one flat hard block, ``yardang_lsc``, for an ASAP7 chip. It measures 234.576 x 157.680 um
-and holds fourteen ``fakeram_256x64`` macros and 77,739 logic cells (run F4 of the run table). A pixel
+and holds fourteen ``fakeram_256x64`` macros and 77,838 logic cells (run F8 of the run table). A pixel
 stream enters on the west edge and leaves corrected on the east edge. Calibration grids arrive over an
 AXI4 read master on the north edge. The lens port, the APB4 slave, the clocks, the resets and the scan
 ports sit on the south edge. The block runs on two clocks, ``clk`` at 1.06 GHz and ``pclk`` at 100 MHz,
@@ -12,15 +12,16 @@ This page tells you what the chip must provide at each of these, and which views
 block does at its ports and registers is specified in *Yardang-LSC interface*, and how it works inside in
 *Yardang-LSC specification*.
 
-The final database is that of run F4 of the run table: the detailed route R5 of the fifth clean build
-after the threshold-voltage ECO, which swapped 47 cells between the LVT and SLVT flavours of the same cell
-and kept every wire. The whole sign-off run SO6 judges it and ends SIGNOFF PASS: setup +3.2 ps at SS,
-hold +2.0 ps at FF in both modes, no pin over its slew limit, clock-pin slew 38.0 ps at TT, port-register
-budgets met, and static IR drop ``VSS`` 1.83% and ``VDD`` 1.34% against 2.4%.
+The final database is that of run F8 of the run table: the detailed route R7 of the seventh build, whose
+clock tree is balanced by register group, after the threshold-voltage ECO, which swapped 85 cells between
+the LVT and SLVT flavours of the same cell and kept every wire. The whole sign-off run SO10 judges it and
+ends SIGNOFF PASS: setup +1.4 ps at SS, hold +1.7 ps at FF in both modes, no pin over its slew limit,
+clock-pin slew 42.0 ps at TT, port-register budgets met, and static IR drop ``VSS`` 1.71% and ``VDD``
+1.34% against 2.4%.
 
-The block's clock tree is over the skew budget of its own specification in five register groups (the
-project's clock check, lane 96.1 ps at SS against 60 ps). Sign-off does not judge that budget, and every
-timing check on the extracted layout passes; it matters to you only through the insertion delays below.
+Every register group of the clock tree is within the skew budget of the block's own specification (the
+project's clock check, row setup 59.7 ps at SS against 60 ps the widest). It matters to you only through
+the insertion delays below.
 
 Figures that rest on the macros' typical-only timing view, or on their power, are estimates.
 
@@ -424,7 +425,7 @@ Every budget counts from the mean clock arrival at the block's registers, not fr
 constraint files take the reference from ``at_mean_arrival``. Once the clock tree is built, that procedure
 picks the register whose clock arrival lies nearest the mean over all registers of that clock, at every
 corner, and names its clock pin as the reference pin of each port delay. In the hand-off constraints the
-references are ``u_blend.cb_ce[10]_reg/CLK`` for ``clk`` and ``u_apb_regs.hold_wdata[14]_reg/CLK`` for
+references are ``u_row_setup.row_b[170]_reg/CLK`` for ``clk`` and ``u_apb_regs.apb_read_q[1]_reg/CLK`` for
 ``pclk``.
 
 For you this means that the block's own insertion delay is inside none of the budgets. For example, the
@@ -441,22 +442,22 @@ edge at the block's mean arrival, which lies this far behind the edge at the blo
      - TT
      - FF
    * - ``clk``
-     - 422.5
-     - 313.9
-     - 253.3
+     - 428.3
+     - 318.9
+     - 257.8
    * - ``pclk``
-     - 123.4
+     - 123.5
      - 91.3
-     - 73.3
+     - 73.4
 
-These are the sign-off figures of run SO6. A tree that is balanced to the clock pin instead would clock
-the outside registers about 423 ps early at SS. The output budgets would lose that much, which is nearly
+These are the sign-off figures of run SO10. A tree that is balanced to the clock pin instead would clock
+the outside registers about 428 ps early at SS. The output budgets would lose that much, which is nearly
 all of pixel output's 420 ps, and inputs could change before the block's registers have taken them.
 
 The block keeps the registers on its port paths near the mean, so that one reference serves every port.
-The limit is 5% of the period, 47.2 ps on ``clk``, and sign-off's port-register check passes on F4 (run
-SO6). The project's clock check puts the 407 port registers on ``clk`` within 38.9 ps of each other at SS,
-32.8 ps at TT and 30.5 ps at FF.
+The limit is 5% of the period, 47.2 ps on ``clk``, and sign-off's port-register check passes on F8 (run
+SO10), the farthest 25.6 ps from the mean at SS. The project's clock check puts the 407 port registers on
+``clk`` within 43.1 ps of each other at SS, 36.6 ps at TT and 32.9 ps at FF.
 
 The timing model counts its arcs from the ``clk`` and ``pclk`` pins and carries the insertion delay as
 minimum and maximum clock-tree-path values on both pins. In a chip timing run with the model, you time
@@ -493,8 +494,9 @@ check. The hand-off constraints carry these exceptions, so keep them whenever yo
 netlist.
 
 ``clk`` enters at the middle of the south edge, below the unit clock gates at the centre of the core. At
-SS its insertion delay runs from 364.6 to 501.1 ps, a skew of 136.5 ps over 8,811 sinks, and that of
-``pclk`` from 116.2 to 130.5 ps (run F4, project's clock check). Clock gating is internal, and you supply free-running clocks.
+SS its insertion delay runs from 367.7 to 467.7 ps over 8,811 sinks, a spread of 100.1 ps across the
+register groups, each of which lies within 60 ps, and that of ``pclk`` from 116.6 to 130.3 ps (run F8,
+project's clock check). Clock gating is internal, and you supply free-running clocks.
 
 
 Resets
@@ -571,10 +573,10 @@ The scan flop of the kit has only a QN output, so data inverts at every flop and
 inverts as a whole. The longest chain takes 226 shift cycles, 2.26 us at 100 MHz. The scan-stitch stage
 writes each chain's flops in order into ``build/yardang_lsc/scan_chains.json``, with its ports, clock,
 length and inversion. The chain check on the final database and the scan shift simulation on the final
-netlist passed in run F4 (``make chain-check``, ``make scan-check``).
+netlist passed in run F8 (``make chain-check``, ``make scan-check``).
 
-Shift-mode hold from the ``scan_in`` ports and between scan flops passes on the final database of run F4
-(+2.0 ps at FF, run SO6). The flow's constraints (``constraints/flow.sdc``) leave ``scan_en`` free, so every
+Shift-mode hold from the ``scan_in`` ports and between scan flops passes on the final database of run F8
+(+1.7 ps at FF, run SO10). The flow's constraints (``constraints/flow.sdc``) leave ``scan_en`` free, so every
 hold repair of the flow covers the scan paths and the scan inputs together with the functional paths.
 
 
@@ -629,7 +631,7 @@ in progress and no beat is in the block. The sequence is:
    frames pass at unity gain until the new grid becomes active (``STATUS`` bit 2).
 
 While BIST runs, ``pix_in_ready`` stays low and no AXI request is sent. Lens reports are captured, and APB
-accesses proceed. The bench's ``mbist`` run passed on the final netlist in run SO6.
+accesses proceed. The bench's ``mbist`` run passed on the final netlist in run SO10.
 
 
 Supply
@@ -674,14 +676,14 @@ over these points. A different bump map needs the drop run again.
      - Value
      - Run
    * - power at full load (``test=full_load``, TT, extracted wires)
-     - 95.57 mW, of which 78.38 mW is the macros (estimate)
-     - SO6
+     - 95.82 mW, the macros' part from their Liberty (estimate)
+     - SO10
    * - standard-cell power at full load, partial load and idle (TT)
-     - 17.144, 5.123 and 2.146 mW
-     - F4
+     - 17.391, 5.220 and 2.195 mW
+     - F8
    * - static drop at full-load power, limit 2.4%
-     - ``VDD`` 1.34% (9.4 mV), ``VSS`` 1.83% (12.8 mV)
-     - SO6
+     - ``VDD`` 1.34% (9.4 mV), ``VSS`` 1.71% (12.0 mV)
+     - SO10
 
 The block's drop counts from the bump pads down to the cells. Any drop above the pads, in the bumps and
 the package, adds to it.
@@ -728,9 +730,10 @@ The final database comes from the threshold-voltage ECO on the detailed route by
 (``FINAL_SOURCE=5_2_eco``) is taken only on request, because its reroute of the whole block read worse at
 SS than the route that it started from (run E5 in the record "Closure").
 
-The views and reports in the table below were rebuilt and checked on the final database of run F4 by
-``make signoff``: the abstract check passed 29 items, and the timing models matched the block's own port
-timing at SS, TT and FF (1,414 arcs each, setup and hold within 0.002 ps, clock-to-output within 1.6 ps).
+The views and reports in the table below were rebuilt and checked on the final database of run F8 by the
+steps of ``make signoff`` (run SO10): the abstract check passed 29 items, and the timing models matched the
+block's own port timing at SS, TT and FF (1,414 arcs each, setup and hold within 0.002 ps, clock-to-output
+within 1.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -745,7 +748,7 @@ timing at SS, TT and FF (1,414 arcs each, setup and hold within 0.002 ps, clock-
        ``VSS`` pins on the M8 and M9 straps only
      - none
      - The LEF check compares the outline, the signal pins' names, layers and places, and the supply
-       pins with the database and the GDS. 29 items passed on the database of run F4.
+       pins with the database and the GDS. 29 items passed on the database of run F8.
    * - timing model
      - Liberty of the block's port timing, with the clock insertion as clock-tree-path values, written
        without the input driving cell, so its arcs start at the pins
@@ -762,24 +765,24 @@ timing at SS, TT and FF (1,414 arcs each, setup and hold within 0.002 ps, clock-
        reference registers written out, so they need no other script
      - references chosen at SS, TT and FF
      - not checked. The source of the functional constraints passed the sign-off constraint checks in
-       run SO6.
+       run SO10.
    * - netlist
      - Verilog of the final database, scan chains stitched
      - all
-     - Every bench run passed on it and it was proved equal to the synthesized netlist, run SO6.
+     - Every bench run passed on it and it was proved equal to the synthesized netlist, run SO10.
    * - GDS
      - layout of the final database with the kit's cells, and the macros as empty cells, since the kit
        has no layout for them
      - all
      - DRC passed on 77 of 384 windows and the metal and vias were traced to the cells' pins (ASAP7 has
-       no LVS deck), run SO6.
+       no LVS deck), run SO10.
    * - power reports
      - power of ``full_load``, ``partial_load`` and ``idle`` split into clock tree, registers,
        combinational logic and leakage, with each macro at 3 mW while its chip enable is high, and the
        static IR drop of each rail, at full load also at 1.25 times its power against 3%
      - TT
-     - On the database of run F4, 22.37 mW at full load, and a drop at 1.25 times full load of 1.07% on
-       ``VDD`` and 1.35% on ``VSS``. The macro power is an estimate.
+     - On the database of run F8, 22.61 mW at full load, and a drop at 1.25 times full load of 1.07% on
+       ``VDD`` and 1.19% on ``VSS``. The macro power is an estimate.
 
 Both checks were seen to fail on a bad input, the model check on a changed arc and the LEF check on a
 moved pin.
@@ -803,7 +806,7 @@ On F1 and F2 the ``m_axi_araddr`` outputs read 4 to 23 ps early, because the mod
 of wire between each pin and its driver into a pin capacitance, and a load outside then adds no delay
 through that wire's resistance. On F2 two arcs of ``m_axi_araddr[11]`` fell outside the tolerance at FF.
 The placement stage now puts every output port's buffer at the core's edge beside its pin, so that this
-wire is short. On F4 every late clock-to-output arc of ``m_axi_araddr`` is within its tolerance
+wire is short. On F8 every late clock-to-output arc of ``m_axi_araddr`` is within its tolerance
 (``m_axi_araddr[11]`` 0.5 ps early against 1.3 ps at SS), and the model check passes at all three corners.
 
 The models have these limits:

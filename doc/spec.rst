@@ -905,19 +905,19 @@ tracker's spread comes from one register, ``u_lens_tracker.corner_weight[32]_reg
 reaches 67 um from the rest of its cluster with a 186 ps clock edge. The clock-pin slew also misses its
 limit, at 183.0 ps at TT.
 
-On run F4's final database, the one that sign-off passes (run SO6), the clock-pin slew is 38.0 ps at TT and
-every port register lies within 38.9 ps of the mean at SS, but five register groups are over budget at
-SS: lane 96.1 ps, row setup 93.2 ps, blend 79.3 ps, tracker 66.6 ps and free-running 63.1 ps. The timing
-that the budget protects still closes: the threshold-voltage ECO swaps the cells on the paths that the
-excess skew costs (record "Closure", *Sixth pass*). The tree stays over budget and the clock check stays
-open in the pending list.
+On run F4's final database (release 1.0) the clock-pin slew is 38.0 ps at TT and every port register lies
+within 38.9 ps of the mean at SS, but five register groups were over budget at SS: lane 96.1 ps, row setup
+93.2 ps, blend 79.3 ps, tracker 66.6 ps and free-running 63.1 ps.
 
-A variant of the tree stage (``make CLOCK_BALANCE=1``, record "Closure", *Seventh pass*) repairs every tree
-pin's slew to 55 ps at SS on the flow's estimate and then balances each group to 45 ps with buffers ahead
-of its early subtrees. Its one routed build named 143 clock nets like their buffers, and those nets took
-no wires from the extracted SPEF, so its figures are not valid (on them, blend and row setup stayed over
-budget at SS and hold missed by 1 ps at FF); the default stage is unchanged. No register is clocked early or late on purpose in either
-stage: every group is meant to meet its budget.
+The flow's tree stage now balances each group (``flow/cts_balance.tcl``, record "Closure", *Seventh pass*
+and *Eighth pass*): it repairs every tree pin's slew to 55 ps at SS on the flow's estimate of the clock
+wires, then pads each register group to a window of 45 ps (20 ps for a macro group) with buffers ahead of
+its early subtrees. On run F8's extracted wires every group is within its budget at SS, TT and FF in both
+modes: at SS row setup 59.7 ps, blend 51.5 ps, lane 47.3 ps, free-running 44.4 ps, tracker 43.1 ps,
+prefetch 43.1 ps and the corner-bank macros 17.4 ps; every port register lies within 25.6 ps of the mean,
+and no clock-tree pin is over 60 ps at TT (worst 52.3 ps). The row-setup group has 0.3 ps to spare at SS.
+``CLOCK_BALANCE=0`` builds release 1.0's tree instead. No register is clocked early or late on purpose:
+every group is meant to meet its budget.
 
 
 Test
@@ -1684,4 +1684,4 @@ final netlist (``u_blend.wb_wdata``, ``u_blend.total_carry`` and ``u_row_setup.d
 synthesis, not the RTL: Yosys dropped the constant-zero bit 0 of the one-word array ``total_carry`` and
 numbered its other bits from 0 (record "Closure", *RTL against the final netlist*). A ``[[retimed]]`` entry of
 the sign-off configuration names that register with its reason, and the check passes on the final database of
-run F4 (run SO6). The RTL stays frozen.
+run F8 (run SO10). The RTL stays frozen.

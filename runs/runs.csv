@@ -67,3 +67,17 @@ R6,2026-12-27,45f73ff,detailed route of G8 (sixth build),-31.0,,-13.7,0,0,,,"10 
 V3,2026-12-27,45f73ff,threshold-voltage ECO of R6 (sixth build),3.6,0.0,-7.7,,,,,"184 swaps in 742 s at 8 threads; FF hold left at -7.7 ps in both modes (blend_gate_on_reg/SI behind a 17-buffer delay chain); figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""
 F5,2026-12-27,45f73ff,final (from V3; sixth build; not signed off),3.6,0.0,-7.7,0,0,,,"limit violations 0; clock check at SS blend 68.7, row setup 65.2, free-running 61.4 ps over 60, TT and FF within budget, no tree pin over 60 ps at TT (worst 53.6 ps); make signoff stopped before sign-off when the hand-off power simulation (Verilator) rejected nets named like their driving buffers; figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""
 V4,2026-12-27,45f73ff,threshold-voltage ECO of R6 with capture clock cells swapped up to the first shared cell (scratch),3.3,0.0,-1.0,,,,,"scratch run at 4 threads, 208 swaps in 938 s; FF hold -1.0 ps at three write-data inputs of u_corner_bank[5] (TNS -2.5 ps), SS hold -0.4 ps; the rule is not in the flow; figures on extracted wires not valid: 143 clock nets named like their buffers took no wires from the SPEF; record ""Closure"""
+C7,2026-12-27,13c12df,clock tree with the group balance and nets named apart (seventh build),-64.7,-739.5,9.6,,,,,"make final CLOCK_BALANCE=1 on the sixth build's placement; the same edits and timing as C6 (113 balance buffers, 454 hold buffers; func at SS, hold at FF); no clock net named like an instance; about 23 minutes; record ""Closure"""
+G9,2026-12-27,13c12df,global route of C7 after repair (seventh build),-2.9,-2.9,5.1,0,,,,"before repair -60.8 ps (flow constraints, _087335_/ENA); three repair rounds -29.8, -6.2, -2.9 ps, short of the stage's +8 ps goal, last at _071673_/ENA; shift +687.2/+9.8 ps; 1,225 s; record ""Closure"""
+R7,2026-12-27,13c12df,detailed route of G9 (seventh build),-49.3,,-5.9,0,0,,,"10 threads; violations after iterations 0 to 6: 23,908, 4,108, 3,296, 161, 2, 2, 0; 2,483 s; peak 31.5 GB; setup and FF hold from the threshold-voltage ECO's first sessions on its extracted wires (func TNS -73.0 ps, shift FF hold -5.3 ps); record ""Closure"""
+V5,2026-12-27,13c12df,threshold-voltage ECO of R7 as in release 1.0,-10.8,-10.8,-2.6,,,,,"96 swaps in 402 s at 8 threads; record ""Closure"""
+F6,2026-12-27,13c12df,final from V5 (seventh build),-10.8,-10.8,-2.6,0,0,,,"clock check passes in both modes at SS, TT and FF (row setup 59.7, blend 51.5, free-running 51.9 ps at SS); record ""Closure"""
+SO7,2026-12-27,13c12df,sign-off --only timing on F6,-10.8,-10.8,-2.6,,,,,"SIGNOFF PARTIAL; slack fails: setup -0.010753 ns at SS (shadow_zoom_bp[396] to _071673_/ENA, 1 endpoint), hold -0.002576 ns at FF in func and shift (cb_wdata[4] to u_corner_bank[5] wd_in[4], 8 endpoints); electrical, parasitics, corners pass; record ""Closure"""
+V6,2026-12-27,13c12df,threshold-voltage ECO of R7 with a branch's clock cells up to the first shared cell,1.4,0.0,-2.6,,,,,"107 swaps in 761 s; the ECO script carried only this first of the three changes of 98637ee (uncommitted); the macros' clock pin (clk) not yet found; the final stage after it was stopped; record ""Closure"""
+V7,2026-12-27,13c12df,threshold-voltage ECO of R7 with the macros' clock pin found,1.4,0.0,2.0,,,,,"85 swaps in 790 s; the ECO script carried the first two of the three changes of 98637ee (uncommitted); figures from the ECO's own sessions; record ""Closure"""
+F7,2026-12-27,13c12df,final from V7,-1.1,-1.1,-3.4,0,0,,,"the flow's multi-corner mode report; record ""Closure"""
+SO8,2026-12-27,13c12df,sign-off --only timing on F7,-1.1,-1.1,,,,,,"SIGNOFF PARTIAL; setup -0.001126 ns at SS (shadow_zoom_bp[170] to _071673_/ENA) after a hold session's swap of delaybuf_155_clk; hold passes; record ""Closure"""
+V8,2026-12-27,98637ee,threshold-voltage ECO of R7 with hold sessions kept off setup-critical clock cells,1.4,0.0,1.7,,,,,"85 swaps in 657 s (37 setup at SS, 41 hold at FF in func, 7 in shift); 236 clock cells kept from the last hold sessions; record ""Closure"""
+F8,2026-12-27,98637ee,final from V8 (seventh build),1.4,0.0,1.7,0,0,,,"clock check passes in both modes at SS, TT and FF: row setup 59.7, blend 51.5, lane 47.3, free-running 44.4, tracker 43.1, prefetch 43.1 ps at SS; 0 tree pins over 60 ps at TT (worst 52.3 ps); the flow's multi-corner mode report reads hold -3.4 ps at FF on a port path, which sign-off, one corner a session, reads as met; record ""Closure"""
+SO9,2026-12-27,98637ee,sign-off --only timing on F8,1.4,0.0,1.7,,,,,"SIGNOFF PARTIAL, 8 groups passed: setup 0.001394 ns at SS, hold 0.001722 ns at FF; record ""Closure"""
+SO10,2026-12-27,98637ee,whole sign-off run on F8 with --record,1.4,0.0,1.7,0,0,10714,77838,"the steps of make signoff on the seventh build's folder: views and hand-off power (gds, views, power 13 min), signoff run -j 6 --record (1,276 s), then make -k handoff checks (728 s), every one passing; SIGNOFF PASS: 28 passed; hold +6.6 ps at TT, +6.0 ps at SS (shift); power 95.82 mW; IR VSS 1.71%, VDD 1.34%; clock-pin slew 42.0 ps at TT; project checks pass, clock-check among them (row setup 59.7 ps at SS); wrote runs/signoff.csv; record ""Closure"""
