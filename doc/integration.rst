@@ -14,10 +14,10 @@ block does at its ports and registers is specified in *Yardang-LSC interface*, a
 
 The final database is that of run F8 of the run table: the detailed route R7 of the seventh build, whose
 clock tree is balanced by register group, after the threshold-voltage ECO, which swapped 85 cells between
-the LVT and SLVT flavours of the same cell and kept every wire. The whole sign-off run SO10 judges it and
-ends SIGNOFF PASS: setup +1.4 ps at SS, hold +1.7 ps at FF in both modes, no pin over its slew limit,
-clock-pin slew 42.0 ps at TT, port-register budgets met, and static IR drop ``VSS`` 1.71% and ``VDD``
-1.34% against 2.4%.
+the LVT and SLVT flavours of the same cell and kept every wire. The whole sign-off runs SO10 (with the record) and REL2 (release 1.1, built from an
+empty folder) judge it and end SIGNOFF PASS: setup +1.4 ps at SS, hold +1.7 ps at FF in both modes, no pin
+over its slew limit, clock-pin slew 42.0 ps at TT, port-register budgets met, and static IR drop ``VSS``
+1.71% and ``VDD`` 1.34% against 2.4%.
 
 Every register group of the clock tree is within the skew budget of the block's own specification (the
 project's clock check, row setup 59.7 ps at SS against 60 ps the widest). It matters to you only through

@@ -81,3 +81,4 @@ V8,2026-12-27,98637ee,threshold-voltage ECO of R7 with hold sessions kept off se
 F8,2026-12-27,98637ee,final from V8 (seventh build),1.4,0.0,1.7,0,0,,,"clock check passes in both modes at SS, TT and FF: row setup 59.7, blend 51.5, lane 47.3, free-running 44.4, tracker 43.1, prefetch 43.1 ps at SS; 0 tree pins over 60 ps at TT (worst 52.3 ps); the flow's multi-corner mode report reads hold -3.4 ps at FF on a port path, which sign-off, one corner a session, reads as met; record ""Closure"""
 SO9,2026-12-27,98637ee,sign-off --only timing on F8,1.4,0.0,1.7,,,,,"SIGNOFF PARTIAL, 8 groups passed: setup 0.001394 ns at SS, hold 0.001722 ns at FF; record ""Closure"""
 SO10,2026-12-27,98637ee,whole sign-off run on F8 with --record,1.4,0.0,1.7,0,0,10714,77838,"the steps of make signoff on the seventh build's folder: views and hand-off power (gds, views, power 13 min), signoff run -j 6 --record (1,276 s), then make -k handoff checks (728 s), every one passing; SIGNOFF PASS: 28 passed; hold +6.6 ps at TT, +6.0 ps at SS (shift); power 95.82 mW; IR VSS 1.71%, VDD 1.34%; clock-pin slew 42.0 ps at TT; project checks pass, clock-check among them (row setup 59.7 ps at SS); wrote runs/signoff.csv; record ""Closure"""
+REL2,2026-12-27,98637ee,release 1.1: whole sign-off run with --release on F8 built from an empty build folder,1.4,0.0,1.7,0,0,10714,77838,"make gds build/yardang_lsc/handoff/.views handoff-power from a clone at 98637ee with an empty build folder (1 h 48 min; 1_synth.v, 3_place.odb, 4_cts.odb, 5_1_global_route.odb, 5_route.odb, 5_3_vt.odb, 6_final.odb, .v and .def byte for byte those of SO10's build), then signoff run -j 8 --release at 9ffad4a, which adds SO10's record and changes no stage input (1,162 s), beside make -k handoff checks (749 s, every check passing, clock-check among them); SIGNOFF PASS: 29 passed, record 21 of 21; record ""Release 1.1"""

@@ -15,53 +15,52 @@ facing pairs on the west, the two working banks on the east, the blend spine bet
 and the pixel lanes along the south. Flops are blue, buffers orange, clock gates red, other logic green.
 `make figure-final` drew it from F8's DEF.*
 
-**Status: signed off on run F8, with every project check passing.** The final database of run F8, built
-by `make` at commit 98637ee, ends SIGNOFF PASS in a whole sign-off run with `--record` (run SO10, record
-"Closure", section *Eighth pass*):
+**Status: release 1.1, signed off, every project check passing.** Release 1.1 is the final database of
+run F8 (the seventh build: the clock tree balanced by register group, detailed route R7 and the
+threshold-voltage ECO V8), built from a clean checkout of commit 98637ee (tag `release-1.1`) with an empty
+build folder and judged by `signoff run signoff/yardang_lsc.toml --release` (run REL2, record "Release
+1.1" in `runs/`):
 
 ```
-SIGNOFF PASS yardang_lsc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS yardang_lsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 ```
 
-The steps of `make signoff` ran on F8's build folder one by one (the views and power, then the sign-off
-run at 6 threads, then `make -k handoff checks`), and every project check passed, the clock check among
-them: every register group is within the specification's 60 ps skew budget at SS, TT and FF in both modes
-(the widest, row setup, at 59.7 ps at SS), and no clock-tree pin is over 60 ps at TT. `signoff/pending`
-has no open row. Timing closes by thin margins: +1.4 ps of setup at SS and +1.7 ps of hold at FF, short
-of the threshold-voltage ECO's own margins of 3 and 2 ps.
+Sign-off cannot write its record in a release run, so `runs/signoff.csv` comes from run SO10, a whole
+sign-off run with `--record` on the same final database built in a cached build folder (record "Closure",
+section *Eighth pass*); the two builds' netlists and routed databases are byte for byte the same. Every
+project check passes on the release build, the clock check among them: every register group is within the
+specification's 60 ps skew budget at SS, TT and FF in both modes (the widest, row setup, at 59.7 ps at SS),
+and no clock-tree pin is over 60 ps at TT. `signoff/pending` has no open row.
 
-F8's build folder reused synthesis and placement of an earlier build whose stage inputs were unchanged.
-An empty-folder build of commit 98637ee rebuilt synthesis, placement and the clock tree byte for byte the
-same; the rest of that build had not been compared when this was written.
-
-Release 1.0 (tag `release-1.0`, run F4, record "Release 1.0") is the last build judged with `--release`;
-it left the clock check open, with five groups over the skew budget. The RTL is frozen at commit b7f9e29
-(see *Yardang-LSC specification*, RTL freeze).
+Timing closes by thin margins: +1.4 ps of setup at SS and +1.7 ps of hold at FF, short of the
+threshold-voltage ECO's own margins of 3 and 2 ps. Release 1.0 (tag `release-1.0`, run F4) left the clock
+check open, with five groups over the skew budget. The RTL is frozen at commit b7f9e29 (see *Yardang-LSC
+specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | +1.4 ps at SS (+108.5 ps at TT, +153.8 ps at FF) | SO10 on F8, 98637ee |
-| hold at SS, TT and FF | slack >= 0 | +1.7 ps at FF, +6.6 ps at TT, +6.0 ps at SS (+10.7 ps in func), in func and shift | SO10 on F8, 98637ee |
-| port registers against the mean clock arrival | within 47 ps | pass (sign-off), worst 25.6 ps at SS | SO10 on F8, 98637ee |
-| clock-pin slew at TT | <= 60 ps | 42.0 ps at register and macro clock pins; 52.3 ps at clock-tree buffer inputs, none over 60 ps (project's clock check) | SO10 on F8, 98637ee |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0 | +1.4 ps at SS (+108.5 ps at TT, +153.8 ps at FF) | REL2 on F8, 98637ee |
+| hold at SS, TT and FF | slack >= 0 | +1.7 ps at FF, +6.6 ps at TT, +6.0 ps at SS (+10.7 ps in func), in func and shift | REL2 on F8, 98637ee |
+| port registers against the mean clock arrival | within 47 ps | pass (sign-off), worst 25.6 ps at SS | REL2 on F8, 98637ee |
+| clock-pin slew at TT | <= 60 ps | 42.0 ps at register and macro clock pins; 52.3 ps at clock-tree buffer inputs, none over 60 ps (project's clock check) | REL2 on F8, 98637ee |
 | clock skew per register group at SS | <= 60 ps (macro groups 30 ps) | row setup 59.7, blend 51.5, lane 47.3, free-running 44.4, tracker 43.1, prefetch 43.1 ps; corner-bank macros 17.4 ps | F8 (98637ee), `make clock-check` |
-| slew and capacitance | Liberty and SDC | pass, no pin over its limit at SS, TT or FF | SO10 on F8, 98637ee |
+| slew and capacitance | Liberty and SDC | pass, no pin over its limit at SS, TT or FF | REL2 on F8, 98637ee |
 | pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
 | pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
 | full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,838 logic cells in the final database | SO10 on F8, 98637ee |
+| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,838 logic cells in the final database | REL2 on F8, 98637ee |
 | starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.6% final | F8 (98637ee), `make util-check` |
 | SLVT share of cells | <= 32% | 16.5% of logic cells (12,809 of 77,838) | F8 (98637ee), `make vt-check` |
 | scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F8 (98637ee), `make scan-check` |
 | partial-load and idle power against full load | <= 55%, <= 15% | 30.0%, 12.6% (final netlist, extracted wires, TT) | F8 (98637ee), `make power-ratio` |
-| power at full load | reported | 95.817 mW with the macros' Liberty (sign-off); 22.61 mW with each macro at 3 mW while enabled (hand-off report) | SO10 on F8, 98637ee; `make handoff-power` on F8 |
-| static IR drop at full load | <= 2.4% | VSS 1.71%, VDD 1.34% (sign-off); VSS 0.96%, VDD 0.86% with the hand-off power, 1.19% and 1.07% at 1.25 times it | SO10 on F8, 98637ee; `make handoff-power` on F8 |
-| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO10 on F8, 98637ee |
+| power at full load | reported | 95.817 mW with the macros' Liberty (sign-off); 22.61 mW with each macro at 3 mW while enabled (hand-off report) | REL2 on F8, 98637ee; `make handoff-power` on F8 |
+| static IR drop at full load | <= 2.4% | VSS 1.71%, VDD 1.34% (sign-off); VSS 0.96%, VDD 0.86% with the hand-off power, 1.19% and 1.07% at 1.25 times it | REL2 on F8, 98637ee; `make handoff-power` on F8 |
+| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | REL2 on F8, 98637ee |
 | line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO10, in CI |
-| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO10 on F8, 98637ee |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | REL2, in CI |
+| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | REL2 on F8, 98637ee |
 
 ## Using the repository
 
