@@ -1,5 +1,5 @@
 # Clock tree and post-tree repair, with the group balance of the record "Closure", section *Seventh pass*:
-# split groups hung by their own leaf's arrival, every tree pin's slew repaired to 55 ps at SS, and each
+# split groups hung by their own leaf's arrival, every tree pin's slew repaired to 50 ps at SS, and each
 # register group balanced to a window of 38 ps by buffers ahead of its early subtrees (flow/clock_balance.tcl).
 # It is the flow's tree stage (CLOCK_BALANCE=1, the default in flow/backend.mk); CLOCK_BALANCE=0 runs
 # flow/cts.tcl, the tree stage of release 1.0, in its place. Its seventh build (runs C7 to F8) met the budget in
@@ -430,10 +430,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 
 # Repair the tree's slew first, so that the trimming and the macro-group gates' taps below count its buffers. The
-# limit is 55 ps at SS on placement estimates: on F4's routed tree, every tree pin so estimated at 55 ps or less
-# read at most 42.3 ps at TT, while a lone far load estimated at 57.3 ps read 60.4 ps
+# limit is 50 ps at SS on placement estimates: on F4's routed tree, every tree pin so estimated at 55 ps or less
+# read at most 42.3 ps at TT, while a lone far load estimated at 57.3 ps read 60.4 ps, but on F9's tree, repaired
+# to 55 ps, leaf_split_1006160/A read 60.1 ps at TT against sign-off's 60 ps
 source [file dirname [info script]]/clock_balance.tcl
-set clock_slew_limit 55.0
+set clock_slew_limit 50.0
 lassign [repair_clock_slew $clock_slew_limit 5] sized split_nets
 puts "clock slew: $sized drivers sized up, $split_nets nets split"
 estimate_parasitics -placement

@@ -78,9 +78,13 @@ report_corners $stage_name $report_dir/${stage_name}_summary.txt
 set slow_scene [sta::find_scene slow]
 set fast_scene [sta::find_scene fast]
 set start [clock seconds]
+# Slew is repaired to 75% of its limit: on F9 the extracted route read 18 to 24% more slew than this stage's
+# estimate at the pins that ended over the 320 ps limit (output406/A 281.7 -> 350.4 ps at SS behind an INVx1 with
+# 30 fF of wire to its output buffer, _105869_/B 282.4 -> 333.1 ps at FF on the 83 loads of net5076), while the
+# stage's own limit report read none
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 25
     repair_timing -setup -setup_margin 10 -repair_tns 100
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
     repair_timing -hold -hold_margin 15
