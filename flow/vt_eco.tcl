@@ -23,6 +23,14 @@
 # clock, and a slower cell where a setup path holds it as data or launching clock, or a hold path as capturing
 # clock. On R7 the first setup session made 53 swaps, among them eleven buffers of the tree's delay chain ahead of
 # gate _071673_'s launching registers, which also launch scan paths 0.6 ps short of the hold margin at FF.
+# A clock cell made SLVT clocks every register below it earlier, so the guard session of setup at SS in func mode
+# also lists the skew allowance of each register group (the clock check's groups, each held 6 ps inside its budget
+# of the specification): for each register within 30 ps of its group's floor, how much earlier it may be clocked,
+# with the clock cells that it shares with only part of its group. A session keeps such a cell's swap only while
+# every register below it keeps a part of its allowance, the swap's shift at the session's corner counted at SS by
+# 1.5 (TT) or 2 (FF); what each swap takes is written down, so the later sessions of the pass count it too. On F9
+# the ECO's three SLVT swaps ahead of row_b[426] (one for setup, two for hold at FF) took the row-setup group from
+# within its window to 57.7 ps at SS.
 # Every swap is kept only where it helps its own check, and is logged with its effect. A branch's clock cells are
 # taken up to the first cell that the other branch shares: a register behind one of the tree builder's delay chains
 # may need the chain itself (14 buffers ahead of the launching register of gate _071673_'s enable on the seventh
@@ -74,6 +82,91 @@ foreach file_name [glob -nocomplain $report_dir/5_3_vt_guard_*.txt] {
         }
     }
     close $fh
+}
+
+# Skew allowances of the register groups at SS (written by the guard session of setup at SS in func mode), less
+# what earlier sessions of the pass took: cell -> list of registers below it, register -> allowance left in ps
+set skew_file $report_dir/5_3_vt_skew.txt
+set skew_used_file $report_dir/5_3_vt_skew_used.txt
+set skew_cells [dict create]
+set skew_allowance [dict create]
+set skew_factor [dict get {SS 1.0 TT 1.5 FF 2.0} $corner]
+if {$step in {setup hold}} {
+    if {![file exists $skew_file]} {
+        utl::error FLW 22 "$skew_file is missing: the guard session of setup at SS in func mode writes it"
+    }
+    set fh [open $skew_file]
+    foreach line [split [read $fh] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (\S+) (-?[\d.]+)$} $line -> cell register allowance]} {
+            utl::error FLW 23 "skew allowance line not understood: $line"
+        }
+        dict lappend skew_cells $cell $register
+        dict set skew_allowance $register $allowance
+    }
+    close $fh
+    if {[file exists $skew_used_file]} {
+        set fh [open $skew_used_file]
+        foreach line [split [read $fh] \n] {
+            if {$line eq ""} continue
+            if {![regexp {^(\S+) (-?[\d.]+)$} $line -> register used]} {
+                utl::error FLW 24 "skew use line not understood: $line"
+            }
+            if {[dict exists $skew_allowance $register]} {
+                dict set skew_allowance $register [expr {[dict get $skew_allowance $register] - $used}]
+            }
+        }
+        close $fh
+    }
+    puts "$tag skew allowances of [dict size $skew_allowance] registers under [dict size $skew_cells] clock cells"
+}
+set skew_taken {}
+
+# The register under a clock cell with the least allowance left, with its clock arrival, or "" where the cell
+# clocks no register near its group's floor
+proc skew_probe {name} {
+    if {![dict exists $::skew_cells $name]} {
+        return ""
+    }
+    set least ""
+    foreach register [dict get $::skew_cells $name] {
+        if {$least eq "" || [dict get $::skew_allowance $register] < [dict get $::skew_allowance $least]} {
+            set least $register
+        }
+    }
+    return [list $least [register_clock_arrival $least]]
+}
+proc register_clock_arrival {register} {
+    set pin [get_pins -quiet $register/CLK]
+    if {![llength $pin]} {
+        set pin [get_pins $register/clk]
+    }
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# After a swap of a probed clock cell: whether every register below it keeps some allowance, and if so take the
+# shift, counted at SS, from each of them
+proc skew_keeps {name probe} {
+    if {$probe eq ""} {
+        return 1
+    }
+    lassign $probe register before
+    set shift [expr {($before - [register_clock_arrival $register]) * $::skew_factor}]
+    if {$shift <= 0} {
+        return 1
+    }
+    foreach member [dict get $::skew_cells $name] {
+        if {[dict get $::skew_allowance $member] - $shift < 0} {
+            puts [format "%s %s: kept, since SLVT would clock %s %.1f ps earlier at SS, beyond its group's allowance of %.1f ps" \
+                $::tag $name $member $shift [dict get $::skew_allowance $member]]
+            return 0
+        }
+    }
+    foreach member [dict get $::skew_cells $name] {
+        dict set ::skew_allowance $member [expr {[dict get $::skew_allowance $member] - $shift}]
+        lappend ::skew_taken [list $member [format %.2f $shift]]
+    }
+    return 1
 }
 
 # A check of another session that a swap to the flavour would cost, or ""
@@ -253,6 +346,67 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
+# The register groups of the clock check (checks/clock_check.tcl): each register or macro by the first unit or
+# macro-group gate (u_cg_*) between it and the root, pclk registers apart. Each group must end 5 ps inside its
+# budget of the specification (registers 60 ps, macros 30 ps), and the ECO keeps 1 ps more, as for setup and hold,
+# for what the final stage reads apart from this stage. For each member within 30 ps of its group's floor
+# (its latest arrival less the budget and margin) write the clock cells that it shares with only part of its group,
+# with its allowance: how much earlier it may be clocked
+proc write_skew_allowances {file_name} {
+    set limits {free 54.0 unit 54.0 macro 24.0 pclk 54.0}
+    set members [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+        set late [get_property $pin arrival_max_rise]
+        if {![llength $clocks] || $late eq "" || $late eq "INF" || $late eq "-INF"} continue
+        set register [get_full_name [get_cells -of_objects $pin]]
+        set cells [clock_cells $register]
+        set top [lindex [lsearch -all -inline -glob [lreverse $cells] u_cg_*.u_icg] 0]
+        set macro [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        if {"clk" ni $clocks} {
+            set group [list pclk pclk]
+        } elseif {$macro} {
+            set group [list macro $top]
+        } elseif {$top ne ""} {
+            set group [list unit $top]
+        } else {
+            set group [list free free]
+        }
+        set arrival [expr {($late + [get_property $pin arrival_min_rise]) / 2.0}]
+        dict lappend members $group [list $register $arrival $cells]
+    }
+    set fh [open $file_name w]
+    set lines 0
+    dict for {group list} $members {
+        set high [tcl::mathfunc::max {*}[lmap member $list {lindex $member 1}]]
+        set low [tcl::mathfunc::min {*}[lmap member $list {lindex $member 1}]]
+        set floor [expr {$high - [dict get $limits [lindex $group 0]]}]
+        set count [dict create]
+        foreach member $list {
+            foreach cell [lindex $member 2] {
+                dict incr count $cell
+            }
+        }
+        set near 0
+        foreach member $list {
+            lassign $member register arrival cells
+            set allowance [expr {$arrival - $floor}]
+            if {$allowance >= 30.0} continue
+            incr near
+            foreach cell $cells {
+                if {[dict get $count $cell] < [llength $list]} {
+                    puts $fh [format "%s %s %.2f" $cell $register $allowance]
+                    incr lines
+                }
+            }
+        }
+        puts [format "%s skew group %s: %d members, %.1f ps at SS, %d within 30 ps of the floor" $::tag \
+            [join $group :] [llength $list] [expr {$high - $low}] $near]
+    }
+    close $fh
+    puts "$::tag $lines skew allowance lines written"
+}
+
 if {$step eq "setup"} {
     # Slew: the drivers of pins over their limit
     set slew_pins [slew_violators]
@@ -266,9 +420,14 @@ if {$step eq "setup"} {
     foreach name [dict keys $drivers] {
         set inst [get_cells $name]
         set hold_before [worst_hold]
+        set probe [skew_probe $name]
         set from [swap $inst SL 0]
         if {$from eq ""} {
             puts "$tag $name: no SLVT flavour of [get_property $inst ref_name] in use"
+            continue
+        }
+        if {![skew_keeps $name $probe]} {
+            undo $inst $from
             continue
         }
         if {[worst_hold] < min($hold_before, $hold_margin)} {
@@ -323,11 +482,16 @@ if {$step eq "setup"} {
                 if {$before >= $setup_margin} break
                 set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
                 set hold_before [worst_hold]
+                set probe [skew_probe $name]
                 set from [swap $inst SL]
                 if {$from eq ""} continue
                 set after [endpoint_slack [endpoint_object $endpoint] max]
                 if {$after <= $before || [sta::time_sta_ui [sta::total_negative_slack_cmd max]] < $tns_before || \
                         [worst_hold] < min($hold_before, $hold_margin)} {
+                    undo $inst $from
+                    continue
+                }
+                if {![skew_keeps $name $probe]} {
                     undo $inst $from
                     continue
                 }
@@ -376,10 +540,15 @@ if {$step eq "setup"} {
                 if {$before >= $hold_margin} break
                 set setup_before [worst_setup]
                 set tns_before [hold_tns]
+                set probe [skew_probe $name]
                 set from [swap $inst SL]
                 if {$from eq ""} continue
                 set after [endpoint_slack [endpoint_object $endpoint] min]
                 if {$after <= $before || [hold_tns] < $tns_before || [worst_setup] < min($setup_before, $setup_margin)} {
+                    undo $inst $from
+                    continue
+                }
+                if {![skew_keeps $name $probe]} {
                     undo $inst $from
                     continue
                 }
@@ -424,11 +593,22 @@ if {$step eq "setup"} {
     set fh [open $report_dir/5_3_vt_guard_${check}_${corner}_$mode.txt w]
     puts -nonewline $fh [join [lsort [dict keys $roles]] \n]\n
     close $fh
+    if {$check eq "setup" && $corner eq "SS" && $mode eq "func"} {
+        write_skew_allowances $report_dir/5_3_vt_skew.txt
+        file delete $report_dir/5_3_vt_skew_used.txt
+    }
     puts [format "%s %d endpoints within %.1f ps, %d cells and roles guarded" $tag [llength $endpoints] $limit [dict size $roles]]
     exit 0
 } else {
     utl::error FLW 21 "VT_STEP is $step: setup, hold or guard"
 }
+
+# Append what this session's clock swaps took from the skew allowances, for the later sessions of the pass
+set fh [open $skew_used_file a]
+foreach entry $skew_taken {
+    puts $fh [join $entry " "]
+}
+close $fh
 
 # Append this session's swaps to the stage's list, and save
 set fh [open $report_dir/5_3_vt_swaps.txt a]
