@@ -75,6 +75,13 @@ report_corners $stage_name $report_dir/${stage_name}_summary.txt
 # is met with 8 ps to spare and hold at both corners is met, at most three rounds. The spare covers what
 # detailed routing changes: global route read setup within 1 ps of the extracted route in R2, but one round
 # ending at +3.2 ps leaves an ECO and a second detailed route to any endpoint that the router makes 4 ps slower
+# Hold every signal net to 32 loads while repairing. The nets that extraction reads slower than this stage's
+# estimate are long nets of many loads spread over a unit: on F10 the row select broadcast net5697 (68 loads,
+# 212 um on global routes, 171 um routed with 97 um of it on M2 to M5) read 57.3 ps to its far buffer against
+# 25.8 ps estimated, and net5695 (47 loads) 39.5 ps against 19.3 ps, which took u_lane1.diff13[15]_reg/D from
+# +14.9 ps to -64.6 ps; R7's net5538 (52 loads) read 64.0 ps against 38.0 ps. The limit is the flow's, set in
+# this session only: the stage database keeps no constraint, and sign-off reads the modes' constraints alone
+set_max_fanout 32 [current_design]
 set slow_scene [sta::find_scene slow]
 set fast_scene [sta::find_scene fast]
 set start [clock seconds]
