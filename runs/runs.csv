@@ -99,3 +99,10 @@ R8,2026-12-28,bdce5af,detailed route of G11 (candidate build),-16.2,,,,0,,,"viol
 V11,2026-12-28,bdce5af,threshold-voltage ECO of R8 with guard lists,11.6,0.0,6.1,,,,,"51 swaps (44 for setup at SS, 7 for hold at FF) in two passes, 1,013 s; the guard lists held 25 setup endpoints within 16 ps and 31 hold endpoints at FF within 9 ps; hold +13.3 ps at TT, +20.4 ps at SS; record ""Closure"""
 F9,2026-12-28,bdce5af,final from V11 (release 1.2 candidate),11.6,0.0,6.1,0,0,10861,79196,"mode reports +11.6 ps at SS, +6.1 ps at FF in both modes; 30 pins over the 320 ps data slew limit (3 at SS, 27 at FF); clock check fails: row setup 57.7 ps at SS against 55 ps, one tree pin at 60.1 ps at TT; SLVT 16.0%; utilization 59.0%; power ratios 30.0% and 12.6%; record ""Release 1.2 candidate"""
 SO11,2026-12-28,8cdf0e5,whole sign-off run with --record on F9 built from an empty build folder,11.6,0.0,6.1,0,0,10861,79196,"SIGNOFF OPEN: 27 passed, open: electrical (slew at SS and FF in both modes); goals pass (setup 0.011567 ns, hold 0.006124 ns); power 95.88 mW; IR VSS 1.73%, VDD 1.34%; clock-pin slew 41.9 ps at TT; 1,350 s at 8 threads; wrote runs/signoff.csv; record ""Release 1.2 candidate"""
+V12,2026-12-28,5ceedc3,threshold-voltage ECO of R8 with the skew guard (trial),11.6,0.0,6.1,,,,,"50 swaps in two passes, 1,420 s at 4 threads; three SLVT clock swaps refused by the guard (clock_pad_3, clkbuf_1_0__f_row_clk, clkbuf_0_row_clk, each past the 2.5 ps allowance of u_row_setup.fetch_col[0]_reg); extracted row-setup group 53.3 ps at SS (V11: 57.7 ps); hold +13.3 ps at TT; record ""Closure"""
+C9,2026-12-28,4bf291a,clock tree with tree-pin slew repaired to 50 ps (candidate build F10 from an empty folder),-63.8,-789.5,8.2,,,,,"clock slew: 59 drivers sized up, 32 nets split, then 6 sized after the balance; 304 balance buffers; every group within 37.9 ps at SS on placement estimates; 1,703 s; record ""Closure"""
+G12,2026-12-28,4bf291a,global route from C9 with slew repaired to 75% of its limit,5.0,0.0,15.0,0,,,,"repair rounds +0.5, +0.7 and +5.0 ps at SS, no fallback to a full reroute; no pin over a slew or capacitance limit; 2,115 s; record ""Closure"""
+R9,2026-12-28,4bf291a,detailed route of G12,-64.6,,-0.6,,0,,,"hold -0.6 ps at FF, +4.5 ps at SS; violations after iterations 0 to 5: 24,710, 4,469, 3,356, 137, 9, 0; 3,720 s at 10 threads; extracted setup -64.6 ps at SS at u_lane1.diff13[15]_reg/D against +14.9 ps on G12; the estimate check reads 20 of 20 endpoints beyond 10 ps, worst 80.2 ps; record ""Closure"""
+V13,2026-12-28,5ceedc3,threshold-voltage ECO of R9 with the skew guard,-9.6,-11.0,6.2,,,,,"116 swaps (100 for setup at SS, 16 for hold at FF) in three passes, 4,091 s; setup stopped at -9.6 ps: the guard kept delaybuf_183_clk to delaybuf_186_clk, ahead of the launching u_pixel_stream registers, at LVT (2.7 ps earlier against the free-running group's 2.3 ps allowance); record ""Closure"""
+F10,2026-12-28,5ceedc3,final from V13,-9.6,-11.0,6.2,0,0,,79253,"no pin over a slew limit; clock check passes at SS, TT and FF (row setup 52.7 ps, free-running 53.9 ps at SS; worst tree pin 57.7 ps at TT); SLVT 16.0%; utilization 59.1%; power ratios 30.1% and 12.6%; record ""Closure"""
+SO12,2026-12-28,5ceedc3,whole sign-off run with --record on F10 built from an empty build folder,-9.6,-11.0,6.2,0,0,,79253,"SIGNOFF FAIL: 25 passed; failed: slack (setup -9.63 ps at SS, 3 endpoints), goals (setup), electrical (the data slew row of signoff/pending no longer fails); power 96.036 mW; IR VSS 1.74%, VDD 1.34%; 1,305 s at 8 threads; record ""Closure"""
