@@ -910,12 +910,14 @@ within 38.9 ps of the mean at SS, but five register groups were over budget at S
 93.2 ps, blend 79.3 ps, tracker 66.6 ps and free-running 63.1 ps.
 
 The flow's tree stage now balances each group (``flow/cts_balance.tcl``, record "Closure", *Seventh pass*
-and *Eighth pass*): it repairs every tree pin's slew to 55 ps at SS on the flow's estimate of the clock
-wires, then pads each register group to a window of 45 ps (20 ps for a macro group) with buffers ahead of
-its early subtrees. On run F8's extracted wires every group is within its budget at SS, TT and FF in both
-modes: at SS row setup 59.7 ps, blend 51.5 ps, lane 47.3 ps, free-running 44.4 ps, tracker 43.1 ps,
-prefetch 43.1 ps and the corner-bank macros 17.4 ps; every port register lies within 25.6 ps of the mean,
-and no clock-tree pin is over 60 ps at TT (worst 52.3 ps). The row-setup group has 0.3 ps to spare at SS.
+to *Tenth pass*): it repairs every tree pin's slew to 50 ps at SS on the flow's estimate of the clock
+wires, then pads each register group to a window of 38 ps (10 ps for a macro group) with buffers ahead of
+its early subtrees. The threshold-voltage ECO keeps an SLVT swap of a clock cell only while every register
+below it stays within its group's budget less the 5 ps margin and 1 ps. On run F11's extracted wires (the
+release 1.2 candidate) every group is within its budget and its margin at SS, TT and FF in both modes: at
+SS free-running 53.6 ps, row setup 52.4 ps, blend 42.8 ps, prefetch 40.7 ps, tracker 36.9 ps, lane
+30.1 ps and the corner-bank macros 13.1 ps; every port register lies within 25.3 ps of the mean, and no
+clock-tree pin is over 60 ps at TT (worst 54.6 ps). Release 1.1 (run F8) had row setup at 59.7 ps.
 ``CLOCK_BALANCE=0`` builds release 1.0's tree instead. No register is clocked early or late on purpose:
 every group is meant to meet its budget.
 

@@ -106,3 +106,10 @@ R9,2026-12-28,4bf291a,detailed route of G12,-64.6,,-0.6,,0,,,"hold -0.6 ps at FF
 V13,2026-12-28,5ceedc3,threshold-voltage ECO of R9 with the skew guard,-9.6,-11.0,6.2,,,,,"116 swaps (100 for setup at SS, 16 for hold at FF) in three passes, 4,091 s; setup stopped at -9.6 ps: the guard kept delaybuf_183_clk to delaybuf_186_clk, ahead of the launching u_pixel_stream registers, at LVT (2.7 ps earlier against the free-running group's 2.3 ps allowance); record ""Closure"""
 F10,2026-12-28,5ceedc3,final from V13,-9.6,-11.0,6.2,0,0,,79253,"no pin over a slew limit; clock check passes at SS, TT and FF (row setup 52.7 ps, free-running 53.9 ps at SS; worst tree pin 57.7 ps at TT); SLVT 16.0%; utilization 59.1%; power ratios 30.1% and 12.6%; record ""Closure"""
 SO12,2026-12-28,5ceedc3,whole sign-off run with --record on F10 built from an empty build folder,-9.6,-11.0,6.2,0,0,,79253,"SIGNOFF FAIL: 25 passed; failed: slack (setup -9.63 ps at SS, 3 endpoints), goals (setup), electrical (the data slew row of signoff/pending no longer fails); power 96.036 mW; IR VSS 1.74%, VDD 1.34%; 1,305 s at 8 threads; record ""Closure"""
+G13t,2026-12-28,0f63295,global route from a copy of F10's tree C9 with nets held to 32 loads (trial at 6 threads),7.9,0.0,15.0,0,,,,"502 fanout violations, 819 buffers in 513 nets in round 1; rounds -6.3, +1.9 and +7.9 ps at SS; no pin over a limit; 1,855 s of repair; the worst broadcast path now reaches the lane registers over nets of at most 32 loads; record ""Closure"""
+C10,2026-12-28,7bb984e,clock tree (candidate build F11 from an empty folder),-63.8,-789.5,8.2,,,,,"4_cts.odb byte for byte C9's, as are 1_synth.v and 3_place.odb; 1,053 s; record ""Release 1.2 candidate"""
+G13,2026-12-28,7bb984e,global route from C10 with nets held to 32 loads,7.9,0.0,15.0,0,,,,"the same rounds as the trial G13t (-6.3, +1.9, +7.9 ps at SS) at 8 threads; 819 then 6 fanout buffers; no pin over a limit; 2,353 s; record ""Closure"""
+R10,2026-12-28,7bb984e,detailed route of G13,-48.3,,-0.2,,0,,,"violations after iterations 0 to 7: 24,306, 4,122, 3,077, 144, 10, 1, 1, 0; 2,904 s at 10 threads; 539,793 um of wire; extracted setup -48.3 ps at SS at u_lane1.diff13[15]_reg/D against +11.0 ps on G13; the estimate check reads 20 of 20 endpoints beyond 10 ps, worst 66.8 ps; record ""Closure"""
+V14,2026-12-28,7bb984e,threshold-voltage ECO of R10 with the skew guard,6.1,0.0,6.0,,,,,"112 swaps (96 for setup at SS, 16 for hold at FF) in three passes, 2,198 s; setup +2.5, +6.2 and +6.1 ps after the passes; the guard refused the SLVT swaps of delaybuf_172_clk to delaybuf_186_clk and clkbuf_0_row_clk, which would clock part of the free-running or row-setup group beyond its allowance; hold +12.2 ps at TT, +16.2 ps at SS; record ""Closure"""
+F11,2026-12-28,7bb984e,final from V14 (release 1.2 candidate),6.1,0.0,6.0,0,0,10955,80073,"no pin over a slew limit; clock check passes at SS, TT and FF (row setup 52.4 ps, free-running 53.6 ps at SS; worst tree pin 54.6 ps at TT); SLVT 16.0%; utilization 59.3%; power ratios 30.1% and 12.6%; estimate check fails; record ""Release 1.2 candidate"""
+SO13,2026-12-28,7bb984e,whole sign-off run with --release on F11 (make signoff from an empty build folder),6.1,0.0,6.0,0,0,10955,80073,"SIGNOFF FAIL: 27 passed; failed: goals (setup 0.006115 ns against 0.010), record (wire length 539,790 um against F9's 527,300 um, 2.4% apart); power 96.107 mW; IR VSS 1.74%, VDD 1.34%; 1,419 s at 8 threads; record ""Release 1.2 candidate"""
