@@ -1,28 +1,30 @@
 Release 1.2 candidate
 =====================
 
-The candidate for release 1.2 of Yardang-LSC is the final database of run F9 (run table), built from a clean
-checkout with an empty build folder and recorded by a whole sign-off run with ``--record`` (run SO11). It
-meets the block's own setup and hold margins of the specification (section "Sign-off margins"), but misses
-the data slew limit at 30 pins, the row-setup group's skew margin and the estimate check, so it is not
-released: release 1.1 (tag ``release-1.1``, run F8) stays the signed-off release, and no ``release-1.2``
-tag was made. What changed since release 1.1 is in record "Closure", section *Ninth pass*.
+The candidate for release 1.2 of Yardang-LSC is the final database of run F11 (run table), built from a
+clean checkout of commit 7bb984e with an empty build folder by ``make signoff SIGNOFF_ARGS=--release``
+(sign-off run SO13) and recorded on the same build by a whole sign-off run with ``--record`` (run SO14).
+It meets every limit of the specification, the block's hold margin and every register group's skew margin
+(specification, section "Sign-off margins"), but misses the block's setup margin, +6.1 ps at SS against
++10 ps, and the estimate check, so it is not released: release 1.1 (tag ``release-1.1``, run F8) stays the
+signed-off release, and no ``release-1.2`` tag was made. The earlier candidate F9 met the setup margin but
+missed the data slew limit. What changed since release 1.1 is in record "Closure", sections *Ninth pass*
+and *Tenth pass*.
 
 How it was built
 ----------------
 
-A clone of the repository at commit 4296c01, with ``build/`` a link to a new, empty cache folder, ran ``make
-gds build/yardang_lsc/handoff/.views handoff-power``, the prerequisites of ``make signoff``, at 8 threads
-(10 for detailed routing). Its global route (G10) stopped on congestion, so the clone was moved to commit
-bdce5af, whose only change to a stage input is ``flow/global_route.tcl``, and the same make went on from
-the tree's database, which make kept since none of the tree stage's inputs had changed. The clone was then
-moved to commit 8cdf0e5, which changes documents, the run table and ``signoff/pending`` only, and
-``signoff run signoff/yardang_lsc.toml -j 8 --record`` judged the build (SO11), beside ``make -k handoff
-checks`` (the rest of ``make signoff``) at 4 threads. ``--release`` was not run, since it admits no open
-item. Synthesis and placement are byte for byte those of release 1.1.
+A clone of the repository at commit 7bb984e, with ``build/`` a link to a new, empty cache folder, ran ``make
+signoff SIGNOFF_ARGS=--release`` at 8 threads (10 for detailed routing). A global-route trial (G13t, 6
+threads) ran beside it from 14:31 to 15:02, during global placement, the tree and the start of global
+route, so those stages' times are longer than the machine alone gives. Before the sign-off step started, the
+clone was moved to commit ba404c1, which changes documents, the run table and ``signoff/pending`` only, so
+that the sign-off runs read F11's pending rows; no stage input changed. The ``--record`` run SO14 ran in the
+same clone at 3 threads beside SO13 and the hand-off and project checks, with its own output folder. Its
+``runs/signoff.csv`` is committed.
 
-Stage wall times, from ``reports/stage_times.txt``. The machine ran other trials beside the build until the
-detailed route, so the first stages' times are longer than the machine alone gives:
+Synthesis, placement and the tree are byte for byte those of F10 (``1_synth.v``, ``3_place.odb``,
+``4_cts.odb``). Stage wall times, from ``reports/stage_times.txt`` and the make log:
 
 .. list-table::
    :header-rows: 1
@@ -30,62 +32,107 @@ detailed route, so the first stages' times are longer than the machine alone giv
    * - Stage
      - Wall time
    * - synthesis, floorplan, scan swap, power grid
-     - 224 s, 11 s, 9 s, 15 s
+     - 140 s, 8 s, 4 s, 7 s
    * - global placement, scan stitch, detailed placement
-     - 989 s (beside a detailed route and a global route), 13 s, 65 s
-   * - clock tree with the group balance (C8), and its mode reports
-     - 1,603 s, 71 s
-   * - global route G10, stopped on congestion
-     - about 2,300 s
-   * - global route and repair (G11), and its mode reports
-     - 2,536 s, 70 s
-   * - detailed route (R8)
-     - 2,900 s at 10 threads
-   * - extraction, threshold-voltage ECO (V11, 51 swaps)
-     - 53 s, 1,013 s
-   * - final database (F9) and its mode reports, GDS
-     - 143 s, 72 s, 16 s
+     - 445 s, 6 s, 31 s
+   * - clock tree (C10), and its mode reports
+     - 1,053 s, 42 s
+   * - global route and repair (G13), and its mode reports
+     - 2,353 s, 54 s
+   * - detailed route (R10)
+     - 2,904 s at 10 threads
+   * - extraction, threshold-voltage ECO (V14, 112 swaps)
+     - 52 s, 2,198 s
+   * - final database (F11) and its mode reports, GDS
+     - 101 s, 49 s, 11 s
    * - hand-off views, power and IR per workload
-     - 106 s and the timing models, 731 s (full load 283 s, partial load 229 s, idle 219 s)
-   * - sign-off run (SO11), beside the hand-off and project checks
-     - 1,350 s at 8 threads, from 07:02 to 07:25; the checks were started after the hand-off power ended at 07:20, not beside it from the start
+     - 90 s and the timing models, 577 s (full load 205 s, partial load 181 s, idle 191 s)
+   * - sign-off run SO13 (``--release``), beside the hand-off and project checks
+     - 1,419 s at 8 threads
+   * - the whole ``make signoff``
+     - 3 h 29 min, from 14:23 to 17:52 UTC
 
-Verdict
--------
+Verdicts
+--------
+
+SO13, the release run of ``make signoff``:
 
 .. code-block:: text
 
-   OPEN  electrical   9 of 13 items passed, 300 s
-           fail slew/func/SS: 3 pins over; worst output406/A 0.3504 ns (at most 0.32)
-           fail slew/func/FF: 27 pins over; worst _105869_/B 0.3331 ns (at most 0.32)
-   PASS  slack        36 of 36 items passed, 304 s
-   PASS  goals        7 of 7 items passed, 0 s
-   N/A   record       19 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN yardang_lsc (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail setup_slack_ns: 0.006115 (at least 0.01)
+   FAIL  record       20 of 21 items passed, 0 s
+           fail wire_length_um: 5.3979e+05, recorded as 5.273e+05 (within 1.05e+04)
+   SIGNOFF FAIL yardang_lsc (not signed off): 27 passed; failed: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Setup is +11.6 ps at SS (+105.3 ps at TT, +147.3 ps at FF), from ``u_pixel_stream.beat_row_sel[0]_reg``
-to ``u_lane1.diff13[15]_reg``, and hold +6.1 ps at FF (+13.3 ps at TT, +20.4 ps at SS), in both modes, so
-both sign-off goals pass. Clock-pin slew is 41.9 ps at TT, the port registers pass sign-off's check against the mean arrival, static
-IR drop is 1.73% on ``VSS`` and 1.34% on ``VDD`` against 2.4%, power at full load is
-95.88 mW, the final database holds 79,196 cells at 59.0% utilization, and DRC and LVS pass.
+The record check compared F11 with F9's figures, which ``runs/signoff.csv`` held when SO13 started.
+
+SO14, with ``--record``:
+
+.. code-block:: text
+
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail setup_slack_ns: 0.006115 (at least 0.01) [open: setup +6.1 ps at SS on F11 against the block's +10 ps margin ...]
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN yardang_lsc (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pending reason is shortened above. SO14 read the pending rows of commit ba404c1; the committed rows give the same items with figures read
+afterwards (record "Closure", *Tenth pass*). SO14 took 3,050 s at 3 threads.
+
+Setup is +6.1 ps at SS (+131.5 ps at TT, +182.9 ps at FF), from ``u_pixel_stream.beat_row_sel`` to
+``u_lane1.diff13[15]_reg``, and hold +6.0 ps at FF (+12.2 ps at TT, +16.2 ps at SS), in both modes. No pin
+is over a slew or capacitance limit. Static IR drop is 1.74% on ``VSS`` and 1.34% on ``VDD`` against 2.4%,
+power at full load is 96.107 mW (22.90 mW in the hand-off report), the final database holds 80,073 logic
+cells at 59.3% utilization with 16.0% of them SLVT, and DRC and LVS pass.
+
+Figures against release 1.1
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (F8)
+     - F11
+   * - setup at SS, hold at FF
+     - +1.4 ps, +1.7 ps
+     - +6.1 ps, +6.0 ps
+   * - widest register group at SS
+     - row setup 59.7 ps
+     - free-running 53.6 ps, row setup 52.4 ps
+   * - partial-load and idle power against full load
+     - 30.0%, 12.6%
+     - 30.1%, 12.6%
+   * - SLVT share
+     - 16.5%
+     - 16.0%
+   * - static IR drop, sign-off
+     - VSS 1.71%, VDD 1.34%
+     - VSS 1.74%, VDD 1.34%
+   * - logic cells, utilization
+     - 77,838, 58.6%
+     - 80,073, 59.3%
+   * - wire length (sign-off)
+     - not in this record
+     - 539,790 um
+
+Three figures moved the wrong way: the partial-load ratio by 0.1 points, the ``VSS`` drop by 0.03 points
+(worst at the clock buffer ``clkbuf_3_5__f__052592_``, as on F10), and the cell count by 2,235 cells: 1,358
+from F8 to F9 (the ninth pass's hold repair to 15 ps and 38 ps tree windows), 57 to F10 and 820 to F11,
+where global route added 825 fanout buffers for its 32-load limit. Each stays within its limit.
 
 What failed or went unchecked
 -----------------------------
 
-- Data slew: 30 pins are over the specification's 320 ps limit, 3 at SS (``output406/A`` 350.4 ps behind
-  the ``INVx1`` ``_117876_``, SLVT already, with 30 fF of wire) and 27 at FF (the 83 loads of ``net5076``,
-  ``BUFx10`` ``place5105``, up to 333.1 ps). Global route's limit report read none; the threshold-voltage
-  ECO cannot size a cell, and the block has no routing ECO. This is the open row of sign-off.
-- The project's checks ran after the sign-off run, beside its last part, with ``make -k handoff checks``
-  at 4 threads (1,309 s). Every one passes except two, each a row of ``signoff/pending``: the clock check
-  (row setup 57.7 ps at SS against 55 ps, and ``leaf_split_1006160/A`` at 60.1 ps at TT) and the estimate
-  check (12 of the 20 worst endpoints more than 10 ps from global route, worst 29.4 ps). The abstract check
-  passed 29 items and the model check 1,696 items at each of SS, TT and FF.
-- ``make signoff`` itself was not run as one target: its prerequisites ran as one make, the sign-off run
-  and the checks by hand with the target's own commands, since the release bars could not be met and the
-  record run had to start while the hand-off power still ran.
-- The build's global route ran twice: G10 stopped on congestion at commit 4296c01, and G11 ran from the
-  same tree at bdce5af. Synthesis, placement and the tree are therefore from 4296c01, whose stage inputs up
-  to the tree equal bdce5af's.
-- ``--release`` was not run, and no tag was made. The drop maps in ``doc/figures`` stay those of release
-  1.1 (run F8, REL2).
+- The block's setup margin: +6.1 ps at SS against +10 ps, a row of ``signoff/pending``. Extraction took
+  59.3 ps from global route at the worst endpoint, and the threshold-voltage ECO stopped where further SLVT
+  swaps in the free-running registers' delay chain would take that group past its skew margin (record
+  "Closure", *Tenth pass*).
+- The estimate check fails: 20 of the 20 worst endpoints are more than 10 ps from global route, worst
+  66.8 ps. It is a row of ``signoff/pending``. Every other project and hand-off check passes: the clock
+  check (every group 5 ps inside its budget at SS, TT and FF in both modes, worst tree pin 54.6 ps at TT),
+  the four-state and scan checks, the Vt, utilization and chain checks, the power ratios, the gate check
+  with its planted BIST fault, the abstract check and the model check at SS, TT and FF.
+- The drop maps in ``doc/figures`` stay those of release 1.1 (run F8, REL2); ``make signoff`` drew F11's in
+  the build's clone, and they were not committed, since F11 is not released.
+- The integration guide describes release 1.1 and was not changed.

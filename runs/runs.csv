@@ -113,3 +113,4 @@ R10,2026-12-28,7bb984e,detailed route of G13,-48.3,,-0.2,,0,,,"violations after 
 V14,2026-12-28,7bb984e,threshold-voltage ECO of R10 with the skew guard,6.1,0.0,6.0,,,,,"112 swaps (96 for setup at SS, 16 for hold at FF) in three passes, 2,198 s; setup +2.5, +6.2 and +6.1 ps after the passes; the guard refused the SLVT swaps of delaybuf_172_clk to delaybuf_186_clk and clkbuf_0_row_clk, which would clock part of the free-running or row-setup group beyond its allowance; hold +12.2 ps at TT, +16.2 ps at SS; record ""Closure"""
 F11,2026-12-28,7bb984e,final from V14 (release 1.2 candidate),6.1,0.0,6.0,0,0,10955,80073,"no pin over a slew limit; clock check passes at SS, TT and FF (row setup 52.4 ps, free-running 53.6 ps at SS; worst tree pin 54.6 ps at TT); SLVT 16.0%; utilization 59.3%; power ratios 30.1% and 12.6%; estimate check fails; record ""Release 1.2 candidate"""
 SO13,2026-12-28,7bb984e,whole sign-off run with --release on F11 (make signoff from an empty build folder),6.1,0.0,6.0,0,0,10955,80073,"SIGNOFF FAIL: 27 passed; failed: goals (setup 0.006115 ns against 0.010), record (wire length 539,790 um against F9's 527,300 um, 2.4% apart); power 96.107 mW; IR VSS 1.74%, VDD 1.34%; 1,419 s at 8 threads; record ""Release 1.2 candidate"""
+SO14,2026-12-28,ba404c1,whole sign-off run with --record on F11 (the same build as SO13),6.1,0.0,6.0,0,0,10955,80073,"SIGNOFF OPEN: 27 passed; open: goals (setup 0.006115 ns against 0.010, a row of signoff/pending); power 96.107 mW; 3,050 s at 3 threads beside SO13 and the checks; wrote runs/signoff.csv; record ""Release 1.2 candidate"""

@@ -32,44 +32,46 @@ SS), and no clock-tree pin is over 60 ps at TT. Timing closes by thin margins, +
 
 **Release 1.2 is not cut.** The block's own sign-off margins (*Yardang-LSC specification*, Sign-off margins)
 ask for +10 ps of setup at SS, +5 ps of hold everywhere, every register group 5 ps inside its skew budget and
-global route within 10 ps of the extracted route. The candidate, run F9, was built from a clean checkout
-with an empty build folder and recorded by a whole sign-off run with `--record` (run SO11, record "Release
-1.2 candidate"), which wrote `runs/signoff.csv`:
+global route within 10 ps of the extracted route. The candidate, run F11, was built from a clean checkout
+of commit 7bb984e with an empty build folder by `make signoff SIGNOFF_ARGS=--release` (run SO13) and
+recorded on the same build by a whole sign-off run with `--record` (run SO14, record "Release 1.2
+candidate"), which wrote `runs/signoff.csv`:
 
 ```
-SIGNOFF OPEN yardang_lsc (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN yardang_lsc (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-F9 meets the setup and hold margins (+11.6 ps at SS, +6.1 ps at FF, both sign-off goals pass), but 30 pins
-are over the specification's 320 ps data slew limit (350.4 ps worst, at SS), the row-setup group is at
-57.7 ps against the 55 ps of the margin, one clock-tree pin reads 60.1 ps at TT, and global route is more
-than 10 ps from extraction on 12 of the 20 worst endpoints. Each miss is a row of `signoff/pending` with its
-best figure and cause, and record "Closure", section *Ninth pass*, has the attempts. Release 1.1 therefore
-stays the signed-off release; its figures are in the table below beside F9's. Release 1.0 (tag
-`release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL is frozen
+F11 meets every limit of the specification, the hold margin (+6.0 ps at FF) and every register group's skew
+margin (widest, free-running, 53.6 ps at SS), and every project check passes but one. It misses the setup
+margin, +6.1 ps at SS against +10 ps, and the estimate check, where global route reads up to 66.8 ps above
+the extracted route. Each miss is a row of `signoff/pending` with its best figure and cause, and record
+"Closure", sections *Ninth pass* and *Tenth pass*, has the attempts: F9 met the setup margin (+11.6 ps) but
+had 30 pins over the data slew limit, and F10 fixed the slew and the skew margin but missed setup (-9.6
+ps). Release 1.1 therefore stays the signed-off release; its figures are in the table below beside F11's.
+Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL is frozen
 at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0; block's margin >= +10 ps at SS | release 1.1: +1.4 ps at SS (+108.5 ps at TT, +153.8 ps at FF), margin not met; candidate F9: +11.6 ps at SS (+105.3, +147.3 ps), margin met | REL2 on F8, 98637ee; SO11 on F9, 8cdf0e5 |
-| hold at SS, TT and FF | slack >= 0; block's margin >= +5 ps | release 1.1: +1.7 ps at FF, +6.6 ps at TT, +6.0 ps at SS (+10.7 ps in func), in func and shift, margin not met at FF; F9: +6.1 ps at FF, +13.3 ps at TT, +20.4 ps at SS, margin met | REL2 on F8, 98637ee; SO11 on F9, 8cdf0e5 |
-| port registers against the mean clock arrival | within 47 ps | pass (sign-off), worst 25.6 ps at SS; F9: pass, worst 36.2 ps | REL2 on F8, 98637ee; SO11 and `make clock-check` on F9 |
-| clock-pin slew at TT | <= 60 ps | 42.0 ps at register and macro clock pins; 52.3 ps at clock-tree buffer inputs, none over 60 ps (project's clock check); F9: 41.9 ps at clock pins, one tree pin at 60.1 ps (`leaf_split_1006160/A`) | REL2 on F8, 98637ee; SO11 on F9 |
-| clock skew per register group at SS | <= 60 ps (macro groups 30 ps); block's margin 5 ps inside, <= 55 ps (25 ps) | F8: row setup 59.7, blend 51.5, lane 47.3, free-running 44.4, tracker 43.1, prefetch 43.1 ps; corner-bank macros 17.4 ps. F9: row setup 57.7, blend 45.6, prefetch 42.2, free-running 40.8, lane 39.0, tracker 36.9 ps; macros 18.3 ps. Limit met in both, margin not met in row setup | `make clock-check` on F8 (98637ee) and F9 (8cdf0e5) |
-| global route's setup estimate against the extracted route, 20 worst endpoints at SS | block's own: within 10 ps each | F8's build: 12 to 51 ps apart on all 20 (G9 against R7); F9's: 8 of 20 within 10 ps, worst 29.4 ps (G11 against R8) | `make estimate-check` |
-| slew and capacitance | Liberty and SDC | release 1.1: pass, no pin over its limit at SS, TT or FF; F9: 3 pins over the 320 ps data slew limit at SS (350.4 ps worst) and 27 at FF (333.1 ps), open | REL2 on F8, 98637ee; SO11 on F9, 8cdf0e5 |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0; block's margin >= +10 ps at SS | release 1.1: +1.4 ps at SS (+108.5 ps at TT, +153.8 ps at FF), margin not met; candidate F11: +6.1 ps at SS (+131.5, +182.9 ps), margin not met (F9: +11.6 ps, met) | REL2 on F8, 98637ee; SO13 and SO14 on F11, 7bb984e |
+| hold at SS, TT and FF | slack >= 0; block's margin >= +5 ps | release 1.1: +1.7 ps at FF, +6.6 ps at TT, +6.0 ps at SS (+10.7 ps in func), in func and shift, margin not met at FF; F11: +6.0 ps at FF, +12.2 ps at TT, +16.2 ps at SS, in func and shift, margin met | REL2 on F8, 98637ee; SO13 and SO14 on F11, 7bb984e |
+| port registers against the mean clock arrival | within 47 ps | pass (sign-off), worst 25.6 ps at SS; F11: pass, worst 25.3 ps at SS | REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
+| clock-pin slew at TT | <= 60 ps | 42.0 ps at register and macro clock pins; 52.3 ps at clock-tree buffer inputs, none over 60 ps (project's clock check); F11: 40.7 ps at clock pins, 54.6 ps at tree buffer inputs, none over 60 ps (F9 had one tree pin at 60.1 ps) | REL2 on F8, 98637ee; SO13 and `make clock-check` on F11, 7bb984e |
+| clock skew per register group at SS | <= 60 ps (macro groups 30 ps); block's margin 5 ps inside, <= 55 ps (25 ps) | F8: row setup 59.7, blend 51.5, lane 47.3, free-running 44.4, tracker 43.1, prefetch 43.1 ps; corner-bank macros 17.4 ps. F11: free-running 53.6, row setup 52.4, blend 42.8, prefetch 40.7, tracker 36.9, lane 30.1 ps; macros 13.1 ps, limit and margin met at SS, TT and FF in both modes (F9: row setup 57.7 ps) | `make clock-check` on F8 (98637ee) and F11 (7bb984e) |
+| global route's setup estimate against the extracted route, 20 worst endpoints at SS | block's own: within 10 ps each | F8's build: 12 to 51 ps apart on all 20 (G9 against R7); F9's: 8 of 20 within 10 ps, worst 29.4 ps (G11 against R8); F11's: none within 10 ps, worst 66.8 ps (G13 against R10), open | `make estimate-check` on F11's build, 7bb984e |
+| slew and capacitance | Liberty and SDC | release 1.1: pass, no pin over its limit at SS, TT or FF; F11: pass, worst 290.9 ps at SS against 320 ps (F9 had 30 pins over it) | REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
 | pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
 | pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
 | full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,838 logic cells in the final database; F9: 79,196 | REL2 on F8, 98637ee; SO11 on F9 |
-| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.6% final (F9: 59.0%) | `make util-check` on F8 (98637ee) and F9 |
-| SLVT share of cells | <= 32% | 16.5% of logic cells (12,809 of 77,838); F9: 16.0% | `make vt-check` on F8 (98637ee) and F9 (8cdf0e5) |
+| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,838 logic cells in the final database; F11: 80,073 | REL2 on F8, 98637ee; `make vt-check` on F11 |
+| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.6% final (F11: 59.3%) | `make util-check` on F8 (98637ee) and F11 (7bb984e) |
+| SLVT share of cells | <= 32% | 16.5% of logic cells (12,809 of 77,838); F11: 16.0% (12,833 of 80,073) | `make vt-check` on F8 (98637ee) and F11 (7bb984e) |
 | scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F8 (98637ee), `make scan-check` |
-| partial-load and idle power against full load | <= 55%, <= 15% | 30.0%, 12.6% (final netlist, extracted wires, TT), the same on F9 | `make power-ratio` on F8 (98637ee) and F9 |
-| power at full load | reported | 95.817 mW with the macros' Liberty (sign-off); 22.61 mW with each macro at 3 mW while enabled (hand-off report); F9: 95.882 mW (sign-off), 22.68 mW (hand-off) | REL2 on F8, 98637ee; `make handoff-power` on F8 |
-| static IR drop at full load | <= 2.4% | VSS 1.71%, VDD 1.34% (sign-off); VSS 0.96%, VDD 0.86% with the hand-off power, 1.19% and 1.07% at 1.25 times it; F9: VSS 1.73%, VDD 1.34% (sign-off); maps of F8 in `doc/figures/ir_vdd.png` and `ir_vss.png` (`make ir-maps`) | REL2 on F8, 98637ee; `make handoff-power` on F8 |
+| partial-load and idle power against full load | <= 55%, <= 15% | 30.0%, 12.6% (final netlist, extracted wires, TT); F11: 30.1%, 12.6% | `make power-ratio` on F8 (98637ee) and F11 (7bb984e) |
+| power at full load | reported | 95.817 mW with the macros' Liberty (sign-off); 22.61 mW with each macro at 3 mW while enabled (hand-off report); F11: 96.107 mW (sign-off), 22.90 mW (hand-off) | REL2 on F8, 98637ee; `make handoff-power` on F8; SO13 on F11 |
+| static IR drop at full load | <= 2.4% | VSS 1.71%, VDD 1.34% (sign-off); VSS 0.96%, VDD 0.86% with the hand-off power, 1.19% and 1.07% at 1.25 times it; F11: VSS 1.74%, VDD 1.34% (sign-off); maps of F8 in `doc/figures/ir_vdd.png` and `ir_vss.png` (`make ir-maps`) | REL2 on F8, 98637ee; `make handoff-power` on F8 |
 | DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | REL2 on F8, 98637ee |
 | line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | REL2, in CI |
