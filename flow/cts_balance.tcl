@@ -605,6 +605,40 @@ set padded [balance_clock_groups $clock_windows 8 15.0 3.0]
 puts "clock balance: $padded buffers"
 lassign [repair_clock_slew $clock_slew_limit 2] sized split_nets
 puts "clock slew after the balance: $sized drivers sized up, $split_nets nets split"
+
+# Clock the lane group later, as a whole, by buffers on its gate's output. The lane registers capture the row
+# select and position broadcasts from the free-running pixel-stream registers, which launch behind the tree's
+# delay chain: on F11 the three endpoints under the setup margin at SS were all such captures
+# (u_lane1.diff21[15]_reg/D +6.1 ps, launched at 462.9 ps and captured at 411.1 ps on the early clock), while
+# every path out of the group had 173 ps or more at SS (the pixel outputs; the rest go to the group's own
+# registers, which move with it). Paths into the group lose the same amount of hold, which the repairs below and
+# at global route mend like any other. The whole group moves, so its skew stays as balanced
+set lane_gate [$block findInst u_cg_lane.u_icg]
+if {$lane_gate eq "NULL"} {
+    utl::error FLW 25 "clock gate u_cg_lane.u_icg is missing"
+}
+set lane_shift_target 18.0
+estimate_parasitics -placement
+set pin_arrivals {}
+set lane_before [register_arrival [[$lane_gate findITerm GCLK] getNet]]
+set lane_box [$lane_gate getBBox]
+set lane_shift 0.0
+for {set count 1} {$count <= 3 && $lane_shift < $lane_shift_target} {incr count} {
+    set lane_net [[$lane_gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$lane_net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    clock_insert_buffer BUFx8_ASAP7_75t_L $loads [expr {[$lane_box xMax] + $count * $step_x}] [$lane_box yMin] \
+        lane_shift_$count
+    estimate_parasitics -placement
+    set pin_arrivals {}
+    set lane_shift [expr {[register_arrival [[$lane_gate findITerm GCLK] getNet]] - $lane_before}]
+    puts [format "lane group: buffer %d moves its mean arrival at SS by %.1f ps from %.1f ps" $count $lane_shift \
+        $lane_before]
+}
 pad_clock_cells
 detailed_placement
 
