@@ -606,39 +606,85 @@ puts "clock balance: $padded buffers"
 lassign [repair_clock_slew $clock_slew_limit 2] sized split_nets
 puts "clock slew after the balance: $sized drivers sized up, $split_nets nets split"
 
-# Clock the lane group later, as a whole, by buffers on its gate's output. The lane registers capture the row
+# Clock the lane group later, as a whole, by a buffer on its gate's output. The lane registers capture the row
 # select and position broadcasts from the free-running pixel-stream registers, which launch behind the tree's
 # delay chain: on F11 the three endpoints under the setup margin at SS were all such captures
 # (u_lane1.diff21[15]_reg/D +6.1 ps, launched at 462.9 ps and captured at 411.1 ps on the early clock), while
 # every path out of the group had 173 ps or more at SS (the pixel outputs; the rest go to the group's own
 # registers, which move with it). Paths into the group lose the same amount of hold, which the repairs below and
-# at global route mend like any other. The whole group moves, so its skew stays as balanced
+# at global route mend like any other. The whole group moves, so its skew stays as balanced. The shift is held to
+# 15 to 22 ps at SS, since the group holds the pixel output's port registers, which F11 clocked up to 17.9 ps
+# after the mean arrival against sign-off's 47.2 ps (5% of the period); two BUFx8 moved the group 35.3 ps
+# (trial C11t), one 10.1 ps. Tried in turn: one buffer of each size, then a BUFx8 ahead of one of each size; the
+# first in the window stays, else the one nearest 18.5 ps below 22 ps
 set lane_gate [$block findInst u_cg_lane.u_icg]
 if {$lane_gate eq "NULL"} {
     utl::error FLW 25 "clock gate u_cg_lane.u_icg is missing"
 }
-set lane_shift_target 18.0
-estimate_parasitics -placement
-set pin_arrivals {}
-set lane_before [register_arrival [[$lane_gate findITerm GCLK] getNet]]
-set lane_box [$lane_gate getBBox]
-set lane_shift 0.0
-for {set count 1} {$count <= 3 && $lane_shift < $lane_shift_target} {incr count} {
-    set lane_net [[$lane_gate findITerm GCLK] getNet]
+proc lane_group_arrival {gate} {
+    estimate_parasitics -placement
+    set ::pin_arrivals {}
+    return [register_arrival [[$gate findITerm GCLK] getNet]]
+}
+# Put a buffer between the gate and every load of its output, or take the one next to the gate out again
+proc lane_buffer_add {gate master name} {
     set loads {}
-    foreach iterm [$lane_net getITerms] {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm getIoType] eq "INPUT"} {
             lappend loads $iterm
         }
     }
-    clock_insert_buffer BUFx8_ASAP7_75t_L $loads [expr {[$lane_box xMax] + $count * $step_x}] [$lane_box yMin] \
-        lane_shift_$count
-    estimate_parasitics -placement
-    set pin_arrivals {}
-    set lane_shift [expr {[register_arrival [[$lane_gate findITerm GCLK] getNet]] - $lane_before}]
-    puts [format "lane group: buffer %d moves its mean arrival at SS by %.1f ps from %.1f ps" $count $lane_shift \
-        $lane_before]
+    set box [$gate getBBox]
+    return [clock_insert_buffer $master $loads [expr {[$box xMax] + $::step_x}] [$box yMin] $name]
 }
+proc lane_buffer_remove {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set lane_sizes {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set lane_before [lane_group_arrival $lane_gate]
+set lane_best ""
+set lane_chosen ""
+foreach plan [concat [lmap size $lane_sizes {list $size}] [lmap size $lane_sizes {list BUFx8_ASAP7_75t_L $size}]] {
+    set added {}
+    set index 0
+    foreach master [lreverse $plan] {
+        lappend added [lane_buffer_add $lane_gate $master lane_shift_[incr index]]
+    }
+    set shift [expr {[lane_group_arrival $lane_gate] - $lane_before}]
+    puts [format "lane group: %s moves its mean arrival at SS by %.1f ps from %.1f ps" [join $plan " then "] $shift \
+        $lane_before]
+    foreach inst [lreverse $added] {
+        lane_buffer_remove $inst
+    }
+    if {$shift >= 15.0 && $shift <= 22.0} {
+        set lane_chosen $plan
+        break
+    }
+    if {$shift <= 22.0 && ($lane_best eq "" || abs($shift - 18.5) < abs([lindex $lane_best 1] - 18.5))} {
+        set lane_best [list $plan $shift]
+    }
+}
+if {$lane_chosen eq "" && $lane_best ne ""} {
+    set lane_chosen [lindex $lane_best 0]
+}
+if {$lane_chosen eq ""} {
+    utl::error FLW 26 "no lane-group shift of 22 ps or less"
+}
+set index 0
+foreach master [lreverse $lane_chosen] {
+    lane_buffer_add $lane_gate $master lane_shift_[incr index]
+}
+puts [format "lane group: kept %s, %.1f ps at SS" [join $lane_chosen " then "] \
+    [expr {[lane_group_arrival $lane_gate] - $lane_before}]]
 pad_clock_cells
 detailed_placement
 
