@@ -26,6 +26,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "moved $moved output buffers beside their pins"
 
+# Put each input port's buffer beside its pin as well. The placer left them among their loads: on F12
+# pix_in_sof's buffer input346 stood 29.3 fF of wire from its pin, which the port's driving cell took 55.8 ps
+# to charge at SS, on the path to clock gate _071673_'s enable that set F12's setup at +5.0 ps. A buffer at the
+# pin drives that wire instead, and the timing model's input pin reads the buffer's own capacitance
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk pclk}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$box xMin] + [$box xMax] - $width) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    incr moved
+}
+puts "moved $moved input buffers beside their pins"
+
 # Repair slew, capacitance and fanout; lift the case analysis on scan_en meanwhile, since
 # repair skips a constant net and scan_en reaches every scan flop and clock gate
 estimate_parasitics -placement
