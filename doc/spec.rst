@@ -918,8 +918,18 @@ release 1.2 candidate) every group is within its budget and its margin at SS, TT
 SS free-running 53.6 ps, row setup 52.4 ps, blend 42.8 ps, prefetch 40.7 ps, tracker 36.9 ps, lane
 30.1 ps and the corner-bank macros 13.1 ps; every port register lies within 25.3 ps of the mean, and no
 clock-tree pin is over 60 ps at TT (worst 54.6 ps). Release 1.1 (run F8) had row setup at 59.7 ps.
-``CLOCK_BALANCE=0`` builds release 1.0's tree instead. No register is clocked early or late on purpose:
-every group is meant to meet its budget.
+``CLOCK_BALANCE=0`` builds release 1.0's tree instead.
+
+One group is clocked late on purpose. After the balance the tree stage puts one buffer between
+``u_cg_lane.u_icg`` and its loads, so that the whole lane group (both lanes and the pixel output) is
+clocked 15 to 22 ps later at SS on the flow's estimate: a ``BUFx4`` and 16.4 ps from F12 on. The lane
+registers capture the row-select and position broadcasts from the free-running pixel-stream registers,
+which launch behind the tree builder's delay chain, and on F11 all three endpoints under the setup margin
+at SS were such captures. Every path out of the group had 173 ps or more at SS, and the group moves as a
+whole, so its own skew does not change. The shift is bounded by the pixel output's port registers, which
+belong to the group and must stay within 5% of the period (47.2 ps) of the mean arrival; two ``BUFx8``
+(35.3 ps, trial C11t) would have taken them to about +48 ps at SS on F11's arrivals. Paths into the group
+lose the same hold, which the tree stage and global route repair as any other.
 
 
 Test

@@ -114,3 +114,12 @@ V14,2026-12-28,7bb984e,threshold-voltage ECO of R10 with the skew guard,6.1,0.0,
 F11,2026-12-28,7bb984e,final from V14 (release 1.2 candidate),6.1,0.0,6.0,0,0,10955,80073,"no pin over a slew limit; clock check passes at SS, TT and FF (row setup 52.4 ps, free-running 53.6 ps at SS; worst tree pin 54.6 ps at TT); SLVT 16.0%; utilization 59.3%; power ratios 30.1% and 12.6%; estimate check fails; record ""Release 1.2 candidate"""
 SO13,2026-12-28,7bb984e,whole sign-off run with --release on F11 (make signoff from an empty build folder),6.1,0.0,6.0,0,0,10955,80073,"SIGNOFF FAIL: 27 passed; failed: goals (setup 0.006115 ns against 0.010), record (wire length 539,790 um against F9's 527,300 um, 2.4% apart); power 96.107 mW; IR VSS 1.74%, VDD 1.34%; 1,419 s at 8 threads; record ""Release 1.2 candidate"""
 SO14,2026-12-28,ba404c1,whole sign-off run with --record on F11 (the same build as SO13),6.1,0.0,6.0,0,0,10955,80073,"SIGNOFF OPEN: 27 passed; open: goals (setup 0.006115 ns against 0.010, a row of signoff/pending); power 96.107 mW; 3,050 s at 3 threads beside SO13 and the checks; wrote runs/signoff.csv; record ""Release 1.2 candidate"""
+C11t,2026-12-28,eb52683,clock tree trial on F11's placement with the lane group shifted by BUFx8 buffers until 18 ps,-63.5,-789.2,8.4,,,,,"two BUFx8 on u_cg_lane.u_icg's output moved the lane group 35.3 ps at SS (one 10.1 ps); pixel output port registers +40.9 ps from the mean at the tree, about +48 ps against 47.2 ps by F11's final arrivals, so the shift was bounded to 15 to 22 ps; record ""Closure"""
+C11,2026-12-28,1841df6,clock tree (build F12 from an empty folder) with the lane group clocked later,-61.4,-694.7,8.4,,,,,"one BUFx4, lane group +16.4 ps at SS; port registers up to +25.2 ps from the mean; byte for byte the trial of the same commit in a copy of F11's folder; 1,115 s; record ""Closure"""
+G14,2026-12-28,1841df6,global route from C11 with nets held to 32 loads,2.9,0.0,15.0,0,,,,"repair rounds -11.8, -0.7 and +2.9 ps at SS; two nets left at 33 loads against the session's limit of 32; lane endpoints +11.5 to +17.9 ps, _071673_/ENA +5.2 ps from the port pix_in_sof; 2,300 s; record ""Closure"""
+R11,2026-12-28,1841df6,detailed route of G14,-25.1,,0.3,,0,,,"violations after iterations 0 to 4: 24,298, 4,424, 3,370, 161, 0; 2,858 s at 10 threads; 539,222 um of wire; extracted setup -25.1 ps at SS at u_lane1.diff10[15]_reg/D (R10 -48.3 ps); estimate check 19 of 20 beyond 10 ps, worst 51.9 ps; record ""Closure"""
+V15,2026-12-28,1841df6,threshold-voltage ECO of R11 with the skew guard,5.0,0.0,6.1,,,,,"56 swaps in 969 s: the first setup session reached +9.7 ps with 47 swaps, nine hold swaps at FF followed, and the second pass's setup session read +5.0 ps at _071673_/ENA and found no swap; record ""Closure"""
+F12,2026-12-28,1841df6,final from V15,5.0,0.0,6.1,0,0,10956,80086,"worst endpoint _071673_/ENA from the port pix_in_sof, lane endpoints +11.0 ps and more; hold +13.5 ps at TT, +17.6 ps at SS; clock check passes (row setup 51.1 ps, free-running 45.6 ps at SS; worst tree pin 50.4 ps at TT); SLVT 16.2%; utilization 59.3%; power ratios 30.1% and 12.5%; estimate check fails; record ""Closure"""
+SO15,2026-12-28,1841df6,whole sign-off run with --release on F12 (make signoff from an empty build folder),5.0,0.0,6.1,0,0,10956,80086,"SIGNOFF FAIL: 28 passed; failed: goals (setup 0.005016 ns against 0.010); the record check passed against F11's runs/signoff.csv; power 96.079 mW; IR VSS 1.74%, VDD 1.34%; record ""Closure"""
+C12t,2026-12-28,025e074,clock tree trial from F11's placement stage input with input buffers at their pins,-48.2,-630.6,8.4,,,,,"305 input buffers moved, largest legalization move 17.1 um; placement's own report read the input ports at -12.1 ps (+11.0 before); _071673_/ENA -44.0 ps against -59.9 ps on C11; 1,290 s beside other runs; record ""Closure"""
+G15t,2026-12-28,025e074,global route trial from C12t,5.1,0.0,15.0,0,,,,"repair rounds -9.9, -3.3 and +5.1 ps at SS; no pin over a limit; _071673_/ENA +5.1 ps now from u_apb_regs.shadow_zoom_bp[165]_reg rather than the port; lane endpoints +10.5 ps and more; 1,911 s of repair; record ""Closure"""

@@ -48,6 +48,14 @@ the extracted route. Each miss is a row of `signoff/pending` with its best figur
 "Closure", sections *Ninth pass* and *Tenth pass*, has the attempts: F9 met the setup margin (+11.6 ps) but
 had 30 pins over the data slew limit, and F10 fixed the slew and the skew margin but missed setup (-9.6
 ps). Release 1.1 therefore stays the signed-off release; its figures are in the table below beside F11's.
+
+The flow on `main` builds further than F11. F12, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of
+commit 1841df6 (run SO15), clocks the lane group 16.4 ps later at the tree: the lane endpoints that limited
+F11 end at +11.0 ps, but setup at SS is +5.0 ps, now at clock gate `_071673_`'s enable from the port
+`pix_in_sof` (`SIGNOFF FAIL`, 28 passed; failed: goals). Every other limit and margin of F12 is met, and
+the estimate check reads 51.9 ps. Commit 025e074 then puts each input port's buffer beside its pin; it was
+judged on trials from F11's placement (record "Closure", *Eleventh pass*) and has not yet been built from
+an empty folder.
 Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL is frozen
 at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
