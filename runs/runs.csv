@@ -123,3 +123,5 @@ F12,2026-12-28,1841df6,final from V15,5.0,0.0,6.1,0,0,10956,80086,"worst endpoin
 SO15,2026-12-28,1841df6,whole sign-off run with --release on F12 (make signoff from an empty build folder),5.0,0.0,6.1,0,0,10956,80086,"SIGNOFF FAIL: 28 passed; failed: goals (setup 0.005016 ns against 0.010); the record check passed against F11's runs/signoff.csv; power 96.079 mW; IR VSS 1.74%, VDD 1.34%; record ""Closure"""
 C12t,2026-12-28,025e074,clock tree trial from F11's placement stage input with input buffers at their pins,-48.2,-630.6,8.4,,,,,"305 input buffers moved, largest legalization move 17.1 um; placement's own report read the input ports at -12.1 ps (+11.0 before); _071673_/ENA -44.0 ps against -59.9 ps on C11; 1,290 s beside other runs; record ""Closure"""
 G15t,2026-12-28,025e074,global route trial from C12t,5.1,0.0,15.0,0,,,,"repair rounds -9.9, -3.3 and +5.1 ps at SS; no pin over a limit; _071673_/ENA +5.1 ps now from u_apb_regs.shadow_zoom_bp[165]_reg rather than the port; lane endpoints +10.5 ps and more; 1,911 s of repair; record ""Closure"""
+R12t,2026-12-28,025e074,detailed route trial of G15t,-50.9,,0.6,,0,,,"violations after iterations 0 to 5: 23,761, 3,814, 3,133, 163, 1, 0; 539,635 um; lane endpoints -37.8 to -50.9 ps from u_pixel_stream.s0_first_reg, _071673_/ENA -33.8 ps; not shown to help setup; record ""Closure"""
+V16t,2026-12-28,025e074,threshold-voltage ECO trial of R12t (first pass only),-6.7,,6.2,,,,,"71 setup swaps then 16 hold swaps at FF; stopped by hand before the second pass for the session's time; record ""Closure"""

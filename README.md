@@ -54,8 +54,9 @@ commit 1841df6 (run SO15), clocks the lane group 16.4 ps later at the tree: the 
 F11 end at +11.0 ps, but setup at SS is +5.0 ps, now at clock gate `_071673_`'s enable from the port
 `pix_in_sof` (`SIGNOFF FAIL`, 28 passed; failed: goals). Every other limit and margin of F12 is met, and
 the estimate check reads 51.9 ps. Commit 025e074 then puts each input port's buffer beside its pin; it was
-judged on trials from F11's placement (record "Closure", *Eleventh pass*) and has not yet been built from
-an empty folder.
+judged on trials from F11's placement (record "Closure", *Eleventh pass*): it helped at the tree and global
+route, but its route trial read -50.9 ps extracted (F12's -25.1 ps) and its ECO's first pass -6.7 ps, so it
+is not shown to help setup, and it has not been built from an empty folder.
 Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL is frozen
 at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
 
