@@ -225,6 +225,9 @@ proc swap {inst to {guarded 1}} {
     if {$cell eq "" || ($guarded && [guarded_by [get_full_name $inst] $to] ne "")} {
         return ""
     }
+    if {$guarded && [dict exists $::reference_cells [get_full_name $inst]]} {
+        return ""
+    }
     replace_cell $inst $cell
     return $from
 }
@@ -405,6 +408,24 @@ proc write_skew_allowances {file_name} {
     }
     close $fh
     puts "$::tag $lines skew allowance lines written"
+}
+
+# The port budgets count from a reference register, the one nearest the mean clock arrival when the constraints
+# are read (sign-off's at_mean_arrival). A swap of a clock cell above it moves every port budget of the session with
+# it, while the next session and sign-off take the register nearest the new mean. On F12 the first setup session's
+# clock swaps clocked its reference, u_row_setup.row_l0_1[110]_reg, 7.5 ps earlier while the mean moved 3.5 ps, so
+# the session read +9.7 ps at the port path of gate _071673_'s enable where every later session read +5.0 ps. No
+# session swaps a clock cell above its own reference registers
+set reference_cells [dict create]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set reference [sta::get_full_name [$::clock_arrival::chosen($key) instance]]
+    foreach name [clock_cells $reference] {
+        dict set reference_cells $name $reference
+    }
+    puts "$tag port budgets from $reference, [llength [clock_cells $reference]] clock cells above it kept"
+}
+if {$step ne "guard" && ![dict size $reference_cells]} {
+    utl::error FLW 27 "no reference register of the port budgets found in $::env(SDC_FILE)"
 }
 
 if {$step eq "setup"} {
