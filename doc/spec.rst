@@ -315,6 +315,10 @@ Before it copies, the commit checks the shadow values. Each breakpoint count mus
 to 32, focus 1 to 16, iris 1 to 8), and the breakpoints below each count must rise strictly. A commit
 that fails the check copies nothing, sets ``STATUS.1`` and is no longer pending.
 
+The check is kept in a register, computed one cycle ahead from the values that the shadow registers take at
+the end of each cycle, so it always equals the check of the shadow values as they stand, including a
+shadow written in the cycle before the commit (see RTL freeze).
+
 An applied commit has these effects:
 
 * The tracker computes again from the held lens position and publishes its result, even an unchanged
@@ -1696,6 +1700,21 @@ Commit 52959de changed only simulation code: each assertion now waits for the fi
 72 bench runs from a random start stopped at time 0 on an assertion. That code is outside synthesis, and
 the synthesized netlist is byte-identical to that of b7f9e29, so the freeze and every layout built from it
 stand.
+
+The commit check is the one change to the logic since the freeze, for a reason from the timing reports
+(record "Closure", *Ninth pass* to *Twelfth pass*). The check fed the enable of the clock gate of the
+working registers, which synthesis inserts for their shared load enable: ten levels of logic from the
+shadow breakpoint registers, which the clock tree clocks behind a chain of delay buffers, to a gate whose
+clock pin leads its 998 registers by about 180 ps at SS. On the builds F8 to F12 that enable, or the port
+path into it, set or came within 5 ps of the worst setup slack, and on the route trial R12t it read
+-33.8 ps on extracted wires. The check is now a register (``shadow_ok`` in the register file), computed
+from the values that the shadow registers take at the end of the cycle: their write strobes, the write data
+and the reset are registers, so in every cycle after the first clock edge of reset the register equals the
+check of the shadow registers as they stand, and the function at the ports is unchanged. A simulation
+assertion in the register file compares the two in every cycle of every bench run; the same bench fails on
+a register file that registers the check of the current values instead, which is one cycle late after a
+breakpoint write. The gate's enable now comes from registers through a few gates. The cost is a
+multiplexer for each shadow breakpoint bit ahead of the check.
 
 .. list-table::
    :header-rows: 1

@@ -159,6 +159,13 @@ module lsc_apb_regs (
   logic [14:0] focus_rising;
   logic [6:0]  iris_rising;
   logic        shadow_ok;
+  logic        shadow_ok_next;
+  logic [5:0]        next_zoom_count;
+  logic [4:0]        next_focus_count;
+  logic [3:0]        next_iris_count;
+  logic [31:0][15:0] next_zoom_bp;
+  logic [15:0][15:0] next_focus_bp;
+  logic [7:0][15:0]  next_iris_bp;
   logic        commit_due;
   logic        commit_apply;
   logic        commit_refuse;
@@ -333,24 +340,55 @@ module lsc_apb_regs (
     end
   end
 
-  // Check counts and rising breakpoints
-  assign zoom_count_ok = (shadow_zoom_count != 6'd0) && (shadow_zoom_count <= 6'd32);
-  assign focus_count_ok = (shadow_focus_count != 5'd0) && (shadow_focus_count <= 5'd16);
-  assign iris_count_ok = (shadow_iris_count != 4'd0) && (shadow_iris_count <= 4'd8);
-
+  // Check counts and rising breakpoints, one cycle ahead
+  // The check is a register, shadow_ok, computed from the values that the shadow registers take at the end of this
+  // cycle. Their write strobes and write data come from registers, so shadow_ok equals the check of the shadow
+  // registers themselves in every cycle after the first clock edge of reset, and the working registers' clock gate
+  // takes its enable from registers through a few gates rather than through the ten levels of the check, whose
+  // launch and gate sit far apart in the clock tree (record "Closure", twelfth pass). The simulation check at the
+  // end of the module compares the two in every cycle.
   always_comb begin
-    for (int k = 0; k < 31; k++) begin
-      zoom_rising[k] = (6'(k + 1) >= shadow_zoom_count) || (shadow_zoom_bp[k] < shadow_zoom_bp[k+1]);
+    next_zoom_count = shadow_zoom_count;
+    next_focus_count = shadow_focus_count;
+    next_iris_count = shadow_iris_count;
+    if (rst || write_bp_count) begin
+      next_zoom_count = rst ? 6'd1 : access_wdata[5:0];
+      next_focus_count = rst ? 5'd1 : access_wdata[12:8];
+      next_iris_count = rst ? 4'd1 : access_wdata[19:16];
     end
-    for (int k = 0; k < 15; k++) begin
-      focus_rising[k] = (5'(k + 1) >= shadow_focus_count) || (shadow_focus_bp[k] < shadow_focus_bp[k+1]);
+    for (int k = 0; k < 32; k++) begin
+      next_zoom_bp[k] = (rst || write_zoom_bp[k]) ? shadow_wdata[15:0] : shadow_zoom_bp[k];
     end
-    for (int k = 0; k < 7; k++) begin
-      iris_rising[k] = (4'(k + 1) >= shadow_iris_count) || (shadow_iris_bp[k] < shadow_iris_bp[k+1]);
+    for (int k = 0; k < 16; k++) begin
+      next_focus_bp[k] = (rst || write_focus_bp[k]) ? shadow_wdata[15:0] : shadow_focus_bp[k];
+    end
+    for (int k = 0; k < 8; k++) begin
+      next_iris_bp[k] = (rst || write_iris_bp[k]) ? shadow_wdata[15:0] : shadow_iris_bp[k];
     end
   end
 
-  assign shadow_ok = zoom_count_ok && focus_count_ok && iris_count_ok && (&zoom_rising) && (&focus_rising) && (&iris_rising);
+  assign zoom_count_ok = (next_zoom_count != 6'd0) && (next_zoom_count <= 6'd32);
+  assign focus_count_ok = (next_focus_count != 5'd0) && (next_focus_count <= 5'd16);
+  assign iris_count_ok = (next_iris_count != 4'd0) && (next_iris_count <= 4'd8);
+
+  always_comb begin
+    for (int k = 0; k < 31; k++) begin
+      zoom_rising[k] = (6'(k + 1) >= next_zoom_count) || (next_zoom_bp[k] < next_zoom_bp[k+1]);
+    end
+    for (int k = 0; k < 15; k++) begin
+      focus_rising[k] = (5'(k + 1) >= next_focus_count) || (next_focus_bp[k] < next_focus_bp[k+1]);
+    end
+    for (int k = 0; k < 7; k++) begin
+      iris_rising[k] = (4'(k + 1) >= next_iris_count) || (next_iris_bp[k] < next_iris_bp[k+1]);
+    end
+  end
+
+  assign shadow_ok_next = zoom_count_ok && focus_count_ok && iris_count_ok && (&zoom_rising) && (&focus_rising) &&
+                          (&iris_rising);
+
+  always_ff @(posedge clk) begin
+    shadow_ok <= shadow_ok_next;
+  end
 
   // Apply at once between frames, else with the next start of frame
   assign commit_due = commit_pending && (!frame_active || sof_accept);
@@ -500,5 +538,38 @@ module lsc_apb_regs (
       rdata_hold <= read_value;
     end
   end
+
+`ifndef SYNTHESIS
+  // Hold the check until the first reset, because registers start at random
+  logic reset_seen;
+  logic [30:0] now_zoom_rising;
+  logic [14:0] now_focus_rising;
+  logic [6:0]  now_iris_rising;
+  logic        now_ok;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  // The check of the shadow registers as they stand, which shadow_ok must equal in every cycle
+  always_comb begin
+    for (int k = 0; k < 31; k++) begin
+      now_zoom_rising[k] = (6'(k + 1) >= shadow_zoom_count) || (shadow_zoom_bp[k] < shadow_zoom_bp[k+1]);
+    end
+    for (int k = 0; k < 15; k++) begin
+      now_focus_rising[k] = (5'(k + 1) >= shadow_focus_count) || (shadow_focus_bp[k] < shadow_focus_bp[k+1]);
+    end
+    for (int k = 0; k < 7; k++) begin
+      now_iris_rising[k] = (4'(k + 1) >= shadow_iris_count) || (shadow_iris_bp[k] < shadow_iris_bp[k+1]);
+    end
+    now_ok = (shadow_zoom_count != 6'd0) && (shadow_zoom_count <= 6'd32) && (shadow_focus_count != 5'd0) &&
+             (shadow_focus_count <= 5'd16) && (shadow_iris_count != 4'd0) && (shadow_iris_count <= 4'd8) &&
+             (&now_zoom_rising) && (&now_focus_rising) && (&now_iris_rising);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen) shadow_ok == now_ok);
+`endif
 
 endmodule
