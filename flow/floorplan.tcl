@@ -71,6 +71,22 @@ set height_step 2.16
 set core_width [expr {ceil(sqrt($core_area * $aspect) / $width_step) * $width_step}]
 set core_height [expr {ceil($core_area / $core_width / $height_step) * $height_step}]
 
+# The outline is fixed at RTL freeze (specification, RTL freeze: core 230.256 x 153.360 um, die 234.576 x
+# 157.680 um), so a later change of the logic keeps it while its cells fit within a point of the utilization
+# target; the sizing above gives this outline for the netlist of the freeze
+set frozen_width 230.256
+set frozen_height 153.360
+if {abs($core_width - $frozen_width) > 1e-6 || abs($core_height - $frozen_height) > 1e-6} {
+    set fill [expr {($cell_area + $scan_area + $taps_area + $macro_area) / ($frozen_width * $frozen_height)}]
+    if {abs($fill - $utilization) > 0.01} {
+        utl::error FLW 28 [format "the cells fill %.1f%% of the outline of RTL freeze, more than a point from %.0f%%" \
+            [expr {100 * $fill}] [expr {100 * $utilization}]]
+    }
+    puts [format "sizing gives a core of %.3f x %.3f um; the outline of RTL freeze is kept" $core_width $core_height]
+    set core_width $frozen_width
+    set core_height $frozen_height
+}
+
 # Fit four macro pairs across: three corner pairs and the working pair
 set macro_width 16.72
 set macro_height 42.0
