@@ -1708,13 +1708,19 @@ shadow breakpoint registers, which the clock tree clocks behind a chain of delay
 clock pin leads its 998 registers by about 180 ps at SS. On the builds F8 to F12 that enable, or the port
 path into it, set or came within 5 ps of the worst setup slack, and on the route trial R12t it read
 -33.8 ps on extracted wires. The check is now a register (``shadow_ok`` in the register file), computed
-from the values that the shadow registers take at the end of the cycle: their write strobes, the write data
+from the values that the shadow registers take at the end of the cycle. Each neighbouring pair of
+breakpoints keeps its order in a flag, which reset clears and a breakpoint write sets from two comparisons
+of the written value with its neighbours, taken by the write's address. The write strobes, the write data
 and the reset are registers, so in every cycle after the first clock edge of reset the register equals the
-check of the shadow registers as they stand, and the function at the ports is unchanged. A simulation
-assertion in the register file compares the two in every cycle of every bench run; the same bench fails on
-a register file that registers the check of the current values instead, which is one cycle late after a
-breakpoint write. The gate's enable now comes from registers through a few gates. The cost is a
-multiplexer for each shadow breakpoint bit ahead of the check.
+check of the shadow registers as they stand, and the function at the ports is unchanged. Simulation
+assertions in the register file compare the register and each flag with the check of the shadows as they
+stand in every cycle of every bench run; the same bench fails on a register file that registers the check
+of the current values instead, which is one cycle late after a breakpoint write. The gate's enable now
+comes from registers through a few gates. Synthesis gives 72,257 cells and 9,104.6 um2 against 71,087 and
+9,013.9 um2, and the outline of the freeze is kept (about 56.3% starting utilization). A first form that
+computed the whole check on the next values of all 896 breakpoint bits gave 75,631 cells, took the
+shadow registers' load enables away from synthesis's clock gates and sized a larger outline, so it was
+not kept.
 
 .. list-table::
    :header-rows: 1

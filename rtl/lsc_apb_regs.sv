@@ -163,9 +163,18 @@ module lsc_apb_regs (
   logic [5:0]        next_zoom_count;
   logic [4:0]        next_focus_count;
   logic [3:0]        next_iris_count;
-  logic [31:0][15:0] next_zoom_bp;
-  logic [15:0][15:0] next_focus_bp;
-  logic [7:0][15:0]  next_iris_bp;
+  logic [30:0] zoom_lt;
+  logic [14:0] focus_lt;
+  logic [6:0]  iris_lt;
+  logic [30:0] next_zoom_lt;
+  logic [14:0] next_focus_lt;
+  logic [6:0]  next_iris_lt;
+  logic [15:0] zoom_left;
+  logic [15:0] zoom_right;
+  logic [15:0] focus_left;
+  logic [15:0] focus_right;
+  logic [15:0] iris_left;
+  logic [15:0] iris_right;
   logic        commit_due;
   logic        commit_apply;
   logic        commit_refuse;
@@ -342,11 +351,14 @@ module lsc_apb_regs (
 
   // Check counts and rising breakpoints, one cycle ahead
   // The check is a register, shadow_ok, computed from the values that the shadow registers take at the end of this
-  // cycle. Their write strobes and write data come from registers, so shadow_ok equals the check of the shadow
-  // registers themselves in every cycle after the first clock edge of reset, and the working registers' clock gate
-  // takes its enable from registers through a few gates rather than through the ten levels of the check, whose
-  // launch and gate sit far apart in the clock tree (record "Closure", twelfth pass). The simulation check at the
-  // end of the module compares the two in every cycle.
+  // cycle. Each neighbouring pair of breakpoints keeps its order in a flag (zoom_lt[k] is bp[k] < bp[k+1]): reset
+  // clears the flags with the breakpoints, and a write of breakpoint j with value w sets the flags of its two pairs
+  // from bp[j-1] < w and w < bp[j+1], the neighbours taken by the write's address. The write strobes, the write
+  // data and the reset come from registers, so in every cycle after the first clock edge of reset shadow_ok equals
+  // the check of the shadow registers as they stand, and the working registers' clock gate takes its enable from
+  // registers through a few gates rather than through the ten levels of the whole check, whose launch and gate
+  // sit far apart in the clock tree (record "Closure", twelfth pass). A simulation check at the end of the module
+  // compares the two in every cycle.
   always_comb begin
     next_zoom_count = shadow_zoom_count;
     next_focus_count = shadow_focus_count;
@@ -356,15 +368,41 @@ module lsc_apb_regs (
       next_focus_count = rst ? 5'd1 : access_wdata[12:8];
       next_iris_count = rst ? 4'd1 : access_wdata[19:16];
     end
-    for (int k = 0; k < 32; k++) begin
-      next_zoom_bp[k] = (rst || write_zoom_bp[k]) ? shadow_wdata[15:0] : shadow_zoom_bp[k];
+  end
+
+  // The written breakpoint's neighbours
+  assign zoom_left = (access_addr[4:0] == 5'd0) ? 16'd0 : shadow_zoom_bp[access_addr[4:0] - 5'd1];
+  assign zoom_right = (access_addr[4:0] == 5'd31) ? 16'd0 : shadow_zoom_bp[access_addr[4:0] + 5'd1];
+  assign focus_left = (access_addr[3:0] == 4'd0) ? 16'd0 : shadow_focus_bp[access_addr[3:0] - 4'd1];
+  assign focus_right = (access_addr[3:0] == 4'd15) ? 16'd0 : shadow_focus_bp[access_addr[3:0] + 4'd1];
+  assign iris_left = (access_addr[2:0] == 3'd0) ? 16'd0 : shadow_iris_bp[access_addr[2:0] - 3'd1];
+  assign iris_right = (access_addr[2:0] == 3'd7) ? 16'd0 : shadow_iris_bp[access_addr[2:0] + 3'd1];
+
+  always_comb begin
+    for (int k = 0; k < 31; k++) begin
+      if (rst) next_zoom_lt[k] = 1'b0;
+      else if (write_zoom_bp[k]) next_zoom_lt[k] = access_wdata[15:0] < zoom_right;
+      else if (write_zoom_bp[k+1]) next_zoom_lt[k] = zoom_left < access_wdata[15:0];
+      else next_zoom_lt[k] = zoom_lt[k];
     end
-    for (int k = 0; k < 16; k++) begin
-      next_focus_bp[k] = (rst || write_focus_bp[k]) ? shadow_wdata[15:0] : shadow_focus_bp[k];
+    for (int k = 0; k < 15; k++) begin
+      if (rst) next_focus_lt[k] = 1'b0;
+      else if (write_focus_bp[k]) next_focus_lt[k] = access_wdata[15:0] < focus_right;
+      else if (write_focus_bp[k+1]) next_focus_lt[k] = focus_left < access_wdata[15:0];
+      else next_focus_lt[k] = focus_lt[k];
     end
-    for (int k = 0; k < 8; k++) begin
-      next_iris_bp[k] = (rst || write_iris_bp[k]) ? shadow_wdata[15:0] : shadow_iris_bp[k];
+    for (int k = 0; k < 7; k++) begin
+      if (rst) next_iris_lt[k] = 1'b0;
+      else if (write_iris_bp[k]) next_iris_lt[k] = access_wdata[15:0] < iris_right;
+      else if (write_iris_bp[k+1]) next_iris_lt[k] = iris_left < access_wdata[15:0];
+      else next_iris_lt[k] = iris_lt[k];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    zoom_lt <= next_zoom_lt;
+    focus_lt <= next_focus_lt;
+    iris_lt <= next_iris_lt;
   end
 
   assign zoom_count_ok = (next_zoom_count != 6'd0) && (next_zoom_count <= 6'd32);
@@ -373,13 +411,13 @@ module lsc_apb_regs (
 
   always_comb begin
     for (int k = 0; k < 31; k++) begin
-      zoom_rising[k] = (6'(k + 1) >= next_zoom_count) || (next_zoom_bp[k] < next_zoom_bp[k+1]);
+      zoom_rising[k] = (6'(k + 1) >= next_zoom_count) || next_zoom_lt[k];
     end
     for (int k = 0; k < 15; k++) begin
-      focus_rising[k] = (5'(k + 1) >= next_focus_count) || (next_focus_bp[k] < next_focus_bp[k+1]);
+      focus_rising[k] = (5'(k + 1) >= next_focus_count) || next_focus_lt[k];
     end
     for (int k = 0; k < 7; k++) begin
-      iris_rising[k] = (4'(k + 1) >= next_iris_count) || (next_iris_bp[k] < next_iris_bp[k+1]);
+      iris_rising[k] = (4'(k + 1) >= next_iris_count) || next_iris_lt[k];
     end
   end
 
@@ -546,6 +584,9 @@ module lsc_apb_regs (
   logic [14:0] now_focus_rising;
   logic [6:0]  now_iris_rising;
   logic        now_ok;
+  logic [30:0] now_zoom_lt;
+  logic [14:0] now_focus_lt;
+  logic [6:0]  now_iris_lt;
 
   initial reset_seen = 1'b0;
 
@@ -570,6 +611,16 @@ module lsc_apb_regs (
   end
 
   assert property (@(posedge clk) disable iff (!reset_seen) shadow_ok == now_ok);
+
+  // And each pair's order flag equals the order of the pair as it stands
+  always_comb begin
+    for (int k = 0; k < 31; k++) now_zoom_lt[k] = shadow_zoom_bp[k] < shadow_zoom_bp[k+1];
+    for (int k = 0; k < 15; k++) now_focus_lt[k] = shadow_focus_bp[k] < shadow_focus_bp[k+1];
+    for (int k = 0; k < 7; k++) now_iris_lt[k] = shadow_iris_bp[k] < shadow_iris_bp[k+1];
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen)
+    zoom_lt == now_zoom_lt && focus_lt == now_focus_lt && iris_lt == now_iris_lt);
 `endif
 
 endmodule
