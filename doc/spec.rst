@@ -315,9 +315,10 @@ Before it copies, the commit checks the shadow values. Each breakpoint count mus
 to 32, focus 1 to 16, iris 1 to 8), and the breakpoints below each count must rise strictly. A commit
 that fails the check copies nothing, sets ``STATUS.1`` and is no longer pending.
 
-The check is kept in a register, computed one cycle ahead from the values that the shadow registers take at
-the end of each cycle, so it always equals the check of the shadow values as they stand, including a
-shadow written in the cycle before the commit (see RTL freeze).
+The order of each neighbouring pair of breakpoints is kept in a register, computed one cycle ahead from
+the values that the shadow registers take at the end of each cycle, so the check always equals the check
+of the shadow values as they stand, including a shadow written in the cycle before the commit (see RTL
+freeze).
 
 An applied commit has these effects:
 
@@ -1707,20 +1708,22 @@ working registers, which synthesis inserts for their shared load enable: ten lev
 shadow breakpoint registers, which the clock tree clocks behind a chain of delay buffers, to a gate whose
 clock pin leads its 998 registers by about 180 ps at SS. On the builds F8 to F12 that enable, or the port
 path into it, set or came within 5 ps of the worst setup slack, and on the route trial R12t it read
--33.8 ps on extracted wires. The check is now a register (``shadow_ok`` in the register file), computed
-from the values that the shadow registers take at the end of the cycle. Each neighbouring pair of
-breakpoints keeps its order in a flag, which reset clears and a breakpoint write sets from two comparisons
-of the written value with its neighbours, taken by the write's address. The write strobes, the write data
-and the reset are registers, so in every cycle after the first clock edge of reset the register equals the
-check of the shadow registers as they stand, and the function at the ports is unchanged. Simulation
-assertions in the register file compare the register and each flag with the check of the shadows as they
-stand in every cycle of every bench run; the same bench fails on a register file that registers the check
-of the current values instead, which is one cycle late after a breakpoint write. The gate's enable now
-comes from registers through a few gates. Synthesis gives 72,257 cells and 9,104.6 um2 against 71,087 and
-9,013.9 um2, and the outline of the freeze is kept (about 56.3% starting utilization). A first form that
-computed the whole check on the next values of all 896 breakpoint bits gave 75,631 cells, took the
-shadow registers' load enables away from synthesis's clock gates and sized a larger outline, so it was
-not kept.
+-33.8 ps on extracted wires. Each neighbouring pair of breakpoints now keeps its order in a register,
+computed one cycle ahead: reset clears the flags with the breakpoints, and a breakpoint write sets the
+flags of its two pairs from two comparisons of the written value with its neighbours, taken by the
+write's address. The write strobes, the write data and the reset are registers, so in every cycle after
+the first clock edge of reset each flag equals the order of its pair as it stands, the check (count tests
+and an AND of the flags) equals the check of the shadow registers, and the function at the ports is
+unchanged. Simulation assertions in the register file compare each flag and the check with the shadows in
+every cycle of every bench run; the same bench fails in all twelve runs on a register file whose flags
+follow the shadows a cycle late. The gate's enable now comes from registers through the count tests and
+the AND of the flags, with no comparator. Synthesis gives 71,776 cells and 9,056.3 um2 against 71,087 and
+9,013.9 um2, with every clock gate of the register file kept, and the outline of the freeze is kept.
+Two earlier forms were not kept: one computed the whole check on the next values of all 896 breakpoint
+bits (75,631 cells; the shadow registers lost their clock gates and the floorplan sized a larger core),
+and one kept the whole check in a register computed one cycle ahead (72,257 cells), whose 22 levels from
+the write address to that register read -13.0 ps at the tree stage of its build (C13) and were the worst
+endpoint when global route's repair began.
 
 .. list-table::
    :header-rows: 1

@@ -159,10 +159,6 @@ module lsc_apb_regs (
   logic [14:0] focus_rising;
   logic [6:0]  iris_rising;
   logic        shadow_ok;
-  logic        shadow_ok_next;
-  logic [5:0]        next_zoom_count;
-  logic [4:0]        next_focus_count;
-  logic [3:0]        next_iris_count;
   logic [30:0] zoom_lt;
   logic [14:0] focus_lt;
   logic [6:0]  iris_lt;
@@ -349,27 +345,16 @@ module lsc_apb_regs (
     end
   end
 
-  // Check counts and rising breakpoints, one cycle ahead
-  // The check is a register, shadow_ok, computed from the values that the shadow registers take at the end of this
-  // cycle. Each neighbouring pair of breakpoints keeps its order in a flag (zoom_lt[k] is bp[k] < bp[k+1]): reset
-  // clears the flags with the breakpoints, and a write of breakpoint j with value w sets the flags of its two pairs
-  // from bp[j-1] < w and w < bp[j+1], the neighbours taken by the write's address. The write strobes, the write
-  // data and the reset come from registers, so in every cycle after the first clock edge of reset shadow_ok equals
-  // the check of the shadow registers as they stand, and the working registers' clock gate takes its enable from
-  // registers through a few gates rather than through the ten levels of the whole check, whose launch and gate
-  // sit far apart in the clock tree (record "Closure", twelfth pass). A simulation check at the end of the module
-  // compares the two in every cycle.
-  always_comb begin
-    next_zoom_count = shadow_zoom_count;
-    next_focus_count = shadow_focus_count;
-    next_iris_count = shadow_iris_count;
-    if (rst || write_bp_count) begin
-      next_zoom_count = rst ? 6'd1 : access_wdata[5:0];
-      next_focus_count = rst ? 5'd1 : access_wdata[12:8];
-      next_iris_count = rst ? 4'd1 : access_wdata[19:16];
-    end
-  end
-
+  // Check counts and rising breakpoints
+  // Each neighbouring pair of breakpoints keeps its order in a register (zoom_lt[k] is bp[k] < bp[k+1]), computed
+  // one cycle ahead: reset clears the flags with the breakpoints, and a write of breakpoint j with value w sets the
+  // flags of its two pairs from bp[j-1] < w and w < bp[j+1], the neighbours taken by the write's address. The write
+  // strobes, the write data and the reset come from registers, so in every cycle after the first clock edge of
+  // reset each flag equals the order of its pair as it stands, and the check below equals the check of the shadow
+  // registers. The check then needs no comparator: the working registers' clock gate takes its enable from
+  // registers through the count tests and an AND of the flags, rather than through the ten levels of the 16-bit
+  // comparisons, whose launch and gate sit far apart in the clock tree (record "Closure", twelfth pass).
+  // Simulation checks at the end of the module compare the flags and the check with the shadows in every cycle.
   // The written breakpoint's neighbours
   assign zoom_left = (access_addr[4:0] == 5'd0) ? 16'd0 : shadow_zoom_bp[access_addr[4:0] - 5'd1];
   assign zoom_right = (access_addr[4:0] == 5'd31) ? 16'd0 : shadow_zoom_bp[access_addr[4:0] + 5'd1];
@@ -405,28 +390,24 @@ module lsc_apb_regs (
     iris_lt <= next_iris_lt;
   end
 
-  assign zoom_count_ok = (next_zoom_count != 6'd0) && (next_zoom_count <= 6'd32);
-  assign focus_count_ok = (next_focus_count != 5'd0) && (next_focus_count <= 5'd16);
-  assign iris_count_ok = (next_iris_count != 4'd0) && (next_iris_count <= 4'd8);
+  assign zoom_count_ok = (shadow_zoom_count != 6'd0) && (shadow_zoom_count <= 6'd32);
+  assign focus_count_ok = (shadow_focus_count != 5'd0) && (shadow_focus_count <= 5'd16);
+  assign iris_count_ok = (shadow_iris_count != 4'd0) && (shadow_iris_count <= 4'd8);
 
   always_comb begin
     for (int k = 0; k < 31; k++) begin
-      zoom_rising[k] = (6'(k + 1) >= next_zoom_count) || next_zoom_lt[k];
+      zoom_rising[k] = (6'(k + 1) >= shadow_zoom_count) || zoom_lt[k];
     end
     for (int k = 0; k < 15; k++) begin
-      focus_rising[k] = (5'(k + 1) >= next_focus_count) || next_focus_lt[k];
+      focus_rising[k] = (5'(k + 1) >= shadow_focus_count) || focus_lt[k];
     end
     for (int k = 0; k < 7; k++) begin
-      iris_rising[k] = (4'(k + 1) >= next_iris_count) || next_iris_lt[k];
+      iris_rising[k] = (4'(k + 1) >= shadow_iris_count) || iris_lt[k];
     end
   end
 
-  assign shadow_ok_next = zoom_count_ok && focus_count_ok && iris_count_ok && (&zoom_rising) && (&focus_rising) &&
-                          (&iris_rising);
-
-  always_ff @(posedge clk) begin
-    shadow_ok <= shadow_ok_next;
-  end
+  assign shadow_ok = zoom_count_ok && focus_count_ok && iris_count_ok && (&zoom_rising) && (&focus_rising) &&
+                     (&iris_rising);
 
   // Apply at once between frames, else with the next start of frame
   assign commit_due = commit_pending && (!frame_active || sof_accept);
@@ -594,7 +575,7 @@ module lsc_apb_regs (
     if (rst) reset_seen <= 1'b1;
   end
 
-  // The check of the shadow registers as they stand, which shadow_ok must equal in every cycle
+  // The check of the shadow registers as they stand, which the check from the flags must equal in every cycle
   always_comb begin
     for (int k = 0; k < 31; k++) begin
       now_zoom_rising[k] = (6'(k + 1) >= shadow_zoom_count) || (shadow_zoom_bp[k] < shadow_zoom_bp[k+1]);
