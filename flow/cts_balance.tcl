@@ -31,6 +31,122 @@ proc rehang_late_port_registers {limit} {
     return $moved
 }
 
+# Port registers behind a buffer of the slew repair or a leaf split: on the tree trial of commit cfb210e the slew
+# repair after the balance split the far pixel-stream port registers, which had been moved back off their leaf
+# splits above, onto four BUFx8 (clock_slew_33 to 36) that each added 40 to 70 ps, and 19 of them ended 57 to 69
+# ps after the mean arrival against sign-off's 47.2 ps. Each such buffer climbs its branch, one tap at a time and
+# never past the branch's gate or delay chain, while a port register below it stays more than 4% of the period
+# after the mean
+proc hang_late_port_splits {limit} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    set buffers {}
+    foreach pin [port_register_clock_pins] {
+        set arrival [clock_pin_arrival $pin slow]
+        if {$arrival eq "" || $arrival - $mean <= $limit} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(clock_slew_|leaf_split_[0-9]|clock_split_)} [[$driver getInst] getName]]} {
+            continue
+        }
+        dict lappend buffers [[$driver getInst] getName] $pin
+    }
+    set moves 0
+    dict for {name pins} $buffers {
+        set buffer [$block findInst $name]
+        set tap [lindex [split_tap $buffer] 0]
+        set best [list [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_arrival $pin slow}]] $tap]
+        set worst [lindex $best 0]
+        foreach up [lrange [branch_nets $tap] 1 end] {
+            hang_split $buffer $up $::leaf_limit
+            estimate_parasitics -placement
+            set worst [tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_arrival $pin slow}]]
+            puts [format "port registers: %s with %d port registers hung on %s, latest %.1f ps after the mean %.1f ps" \
+                $name [llength $pins] [$up getName] [expr {$worst - $mean}] $mean]
+            incr moves
+            if {$worst < [lindex $best 0]} {
+                set best [list $worst $up]
+            }
+            if {$worst - $mean <= $limit} break
+        }
+        # A higher tap can be later, through a longer wire and a repeater: keep the earliest
+        if {$worst > [lindex $best 0]} {
+            hang_split $buffer [lindex $best 1] $::leaf_limit
+            estimate_parasitics -placement
+            puts [format "port registers: %s back on %s" $name [[lindex $best 1] getName]]
+        }
+    }
+    return $moves
+}
+
+# Where a gate's whole subtree is late, no tap below the gate brings its port registers in: on the same trial the
+# far pixel-stream port registers under gate _117527_ still ended 53 to 54 ps after the mean on the gate's first
+# net. Such a gate moves its clock pin up the tree builder's delay chain ahead of it, one buffer at a time (about
+# 20 ps each at SS), while a port register below it stays more than 4% of the period after the mean; the chain
+# keeps its other loads, and a chain buffer left with none is removed
+proc gate_of {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 12} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+proc lift_late_port_gates {limit steps} {
+    set lifted 0
+    for {set step 1} {$step <= $steps} {incr step} {
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival clk slow]
+        set gates {}
+        foreach pin [port_register_clock_pins] {
+            set arrival [clock_pin_arrival $pin slow]
+            if {$arrival eq "" || $arrival - $mean <= $limit} continue
+            set gate [gate_of $pin]
+            if {$gate eq "" || [regexp {^u_cg_} [$gate getName]]} continue
+            dict set gates [$gate getName] $gate
+        }
+        if {![dict size $gates]} break
+        set moved 0
+        dict for {name gate} $gates {
+            set clock_pin [$gate findITerm CLK]
+            set net [$clock_pin getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} continue
+            set chain [$driver getInst]
+            set chain_name [$chain getName]
+            set above [[$chain findITerm A] getNet]
+            $clock_pin disconnect
+            $clock_pin connect $above
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} {
+                    incr loads
+                }
+            }
+            if {!$loads} {
+                odb::dbInst_destroy $chain
+                odb::dbNet_destroy $net
+            }
+            puts [format "port registers: gate %s moved above %s, step %d" $name $chain_name $step]
+            incr moved
+        }
+        if {!$moved} break
+        incr lifted $moved
+    }
+    estimate_parasitics -placement
+    return $lifted
+}
+
 open_stage_corners 3_place
 read_constraints
 set_parasitics
@@ -542,6 +658,11 @@ set removed [llength $doomed]
 puts "removed $removed delay buffers"
 estimate_parasitics -placement
 
+# Lift the gates of late port registers before the balance too, so that the balance does not raise the rest of
+# their group to meet them: on C13 the free-running group's balance met the pixel-stream subtree behind gate
+# _117527_, and its registers on clk_regs ended 42 to 48 ps after the mean
+puts "port registers: [lift_late_port_gates [expr {0.04 * $clock_period}] 3] gate moves up their delay chains before the balance"
+
 # Find the buffers of the free-running register tree
 set tree_outputs {}
 set nets [list [$block findNet clk]]
@@ -605,6 +726,11 @@ set padded [balance_clock_groups $clock_windows 8 15.0 3.0]
 puts "clock balance: $padded buffers"
 lassign [repair_clock_slew $clock_slew_limit 2] sized split_nets
 puts "clock slew after the balance: $sized drivers sized up, $split_nets nets split"
+
+# Late port registers after the balance and its slew repair: split buffers climb their branch, then gates their
+# delay chain (procedures at the top of this script)
+puts "port registers: [hang_late_port_splits [expr {0.04 * $clock_period}]] taps climbed"
+puts "port registers: [lift_late_port_gates [expr {0.04 * $clock_period}] 3] gate moves up their delay chains"
 
 # Clock the lane group later, as a whole, by a buffer on its gate's output. The lane registers capture the row
 # select and position broadcasts from the free-running pixel-stream registers, which launch behind the tree's
