@@ -125,3 +125,10 @@ C12t,2026-12-28,025e074,clock tree trial from F11's placement stage input with i
 G15t,2026-12-28,025e074,global route trial from C12t,5.1,0.0,15.0,0,,,,"repair rounds -9.9, -3.3 and +5.1 ps at SS; no pin over a limit; _071673_/ENA +5.1 ps now from u_apb_regs.shadow_zoom_bp[165]_reg rather than the port; lane endpoints +10.5 ps and more; 1,911 s of repair; record ""Closure"""
 R12t,2026-12-28,025e074,detailed route trial of G15t,-50.9,,0.6,,0,,,"violations after iterations 0 to 5: 23,761, 3,814, 3,133, 163, 1, 0; 539,635 um; lane endpoints -37.8 to -50.9 ps from u_pixel_stream.s0_first_reg, _071673_/ENA -33.8 ps; not shown to help setup; record ""Closure"""
 V16t,2026-12-28,025e074,threshold-voltage ECO trial of R12t (first pass only),-6.7,,6.2,,,,,"71 setup swaps then 16 hold swaps at FF; stopped by hand before the second pass for the session's time; record ""Closure"""
+V17t,2026-12-29,dccdf59,threshold-voltage ECO trial of R12t with the reference guard (all passes),-2.2,,6.2,,,,,"107 swaps in 1,644 s; passes end at -6.7, -2.4 and -2.2 ps; first session's 71 swaps as V16t's; worst _071673_/ENA from u_apb_regs.shadow_zoom_bp[186]_reg, then u_lane1.diff21[13]_reg/D +3.4 ps, the rest +11.2 ps or more; record ""Closure"""
+S2t,2026-12-29,abe3062,synthesis of the commit check on the next values of all breakpoint bits (clean build stopped as placement began),,,,,,9442,75631,"the shadow registers lost their load enables to the check's selects (register file's clock gates 66 to 9); the floorplan sized a 232.848 x 155.520 um core against the outline of RTL freeze; not kept; record ""Closure"""
+S3t,2026-12-29,cfb210e,synthesis of the commit check from order flags of the breakpoint pairs,,,,,,9105,72257,"65 of the register file's 66 clock gates kept (the breakpoint counts' 15 registers lost theirs); outline of RTL freeze kept at 56.2% starting utilization; bench, coverage and mutants pass; record ""Closure"""
+C13,2026-12-29,cfb210e,clock tree (build F13 from an empty folder) with the commit check as a register,-77.6,-508.6,8.9,,,,,"worst _120518_/ENA from the port m_axi_rvalid; 21 port registers over sign-off's 47.2 ps at SS (+69.2 ps at u_pixel_stream.position0[9]_reg), four BUFx8 of the slew repair after the balance ahead of them; lane group +19.9 ps (BUFx4); 1,718 s; record ""Closure"""
+G16,2026-12-29,cfb210e,global route of C13 (stopped during repair),-61.9,-2907.2,-6.0,,,,,"before repair at SS; repair's first iteration worst u_apb_regs.shadow_ok_reg/D; build F13 stopped here for the check's register path and the port registers; record ""Closure"""
+C13t,2026-12-29,cfb210e,clock tree trial on F13's placement with the split climb of 67c8375 applied uncommitted (4 threads),,,,,,,,"clock_slew_33's four port registers to +37.5 ps, clock_slew_34 to 36 at +52.8 to +54.0 ps on their gate's first net; stopped in repair; the gate lift was run after it on C13's tree outside the flow (every gated port register within, clk_regs registers up to +47.7 ps); record ""Closure"""
+S4t,2026-12-29,7dd2285,synthesis of the commit check from the order flags and the count registers,,,,,,9056,71776,"all 66 clock gates of the register file kept; bench, coverage and mutants pass; record ""Closure"""

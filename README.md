@@ -57,8 +57,20 @@ the estimate check reads 51.9 ps. Commit 025e074 then puts each input port's buf
 judged on trials from F11's placement (record "Closure", *Eleventh pass*): it helped at the tree and global
 route, but its route trial read -50.9 ps extracted (F12's -25.1 ps) and its ECO's first pass -6.7 ps, so it
 is not shown to help setup, and it has not been built from an empty folder.
-Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL is frozen
-at commit b7f9e29 (see *Yardang-LSC specification*, RTL freeze).
+
+Since then (record "Closure", *Twelfth pass*), `main` changes the logic once after RTL freeze, for a reason
+from the timing reports: the register file keeps the order of each neighbouring breakpoint pair in a
+register computed one cycle ahead, so the commit check that enables the working registers' clock gate
+(`_071673_` above) needs no comparator; the function at the ports is unchanged, and simulation assertions
+in every bench run compare the new check with the old. The floorplan keeps the outline of RTL freeze. The
+threshold-voltage ECO no longer swaps the clock cells above the register that the port budgets count from,
+which had made F12's ECO read +9.7 ps where sign-off read +5.0 ps. The tree stage moves late port
+registers and their gates earlier, after the first build of the new logic (F13, stopped during global
+route) put 21 port registers over sign-off's 47.2 ps limit at the tree. None of this has reached a routed
+build yet: F14, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit 67c8375, was still running
+when this was written, and its figures are not in this repository.
+Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL was frozen
+at commit b7f9e29; the one change since, to the commit check, is in *Yardang-LSC specification*, RTL freeze.
 
 ## Targets and results
 
