@@ -132,3 +132,4 @@ C13,2026-12-29,cfb210e,clock tree (build F13 from an empty folder) with the comm
 G16,2026-12-29,cfb210e,global route of C13 (stopped during repair),-61.9,-2907.2,-6.0,,,,,"before repair at SS; repair's first iteration worst u_apb_regs.shadow_ok_reg/D; build F13 stopped here for the check's register path and the port registers; record ""Closure"""
 C13t,2026-12-29,cfb210e,clock tree trial on F13's placement with the split climb of 67c8375 applied uncommitted (4 threads),,,,,,,,"clock_slew_33's four port registers to +37.5 ps, clock_slew_34 to 36 at +52.8 to +54.0 ps on their gate's first net; stopped in repair; the gate lift was run after it on C13's tree outside the flow (every gated port register within, clk_regs registers up to +47.7 ps); record ""Closure"""
 S4t,2026-12-29,7dd2285,synthesis of the commit check from the order flags and the count registers,,,,,,9056,71776,"all 66 clock gates of the register file kept; bench, coverage and mutants pass; record ""Closure"""
+C14,2026-12-29,67c8375,clock tree (build F14 from an empty folder) with the commit check from order flags and the port-register fixes,-46.8,-254.4,9.2,,,,,"no clock-gate enable among the worst paths; the five endpoints under zero are lane captures of u_pixel_stream.beat_row_sel[0]_reg; one gate of 15 registers lifted two chain buffers; 318 port registers beyond sign-off's 47.2 ps at SS (148 late in the free-running group up to +79.7 ps, 170 early in the prefetcher down to -66.6 ps), so F14 was stopped here; record ""Closure"""

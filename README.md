@@ -67,8 +67,11 @@ threshold-voltage ECO no longer swaps the clock cells above the register that th
 which had made F12's ECO read +9.7 ps where sign-off read +5.0 ps. The tree stage moves late port
 registers and their gates earlier, after the first build of the new logic (F13, stopped during global
 route) put 21 port registers over sign-off's 47.2 ps limit at the tree. None of this has reached a routed
-build yet: F14, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit 67c8375, was still running
-when this was written, and its figures are not in this repository.
+build yet. F14, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit 67c8375, was stopped after
+its tree stage: no clock-gate enable is among its worst paths any more (setup -46.8 ps at SS on the tree,
+against -61.4 ps on F12's), but 318 port registers lie beyond sign-off's 47.2 ps from the mean arrival,
+the free-running group's late and the prefetcher's early, which the tree's group balance does not align
+with the mean. That is the next cause to fix.
 Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL was frozen
 at commit b7f9e29; the one change since, to the commit check, is in *Yardang-LSC specification*, RTL freeze.
 
