@@ -133,3 +133,4 @@ G16,2026-12-29,cfb210e,global route of C13 (stopped during repair),-61.9,-2907.2
 C13t,2026-12-29,cfb210e,clock tree trial on F13's placement with the split climb of 67c8375 applied uncommitted (4 threads),,,,,,,,"clock_slew_33's four port registers to +37.5 ps, clock_slew_34 to 36 at +52.8 to +54.0 ps on their gate's first net; stopped in repair; the gate lift was run after it on C13's tree outside the flow (every gated port register within, clk_regs registers up to +47.7 ps); record ""Closure"""
 S4t,2026-12-29,7dd2285,synthesis of the commit check from the order flags and the count registers,,,,,,9056,71776,"all 66 clock gates of the register file kept; bench, coverage and mutants pass; record ""Closure"""
 C14,2026-12-29,67c8375,clock tree (build F14 from an empty folder) with the commit check from order flags and the port-register fixes,-46.8,-254.4,9.2,,,,,"no clock-gate enable among the worst paths; the five endpoints under zero are lane captures of u_pixel_stream.beat_row_sel[0]_reg; one gate of 15 registers lifted two chain buffers; 318 port registers beyond sign-off's 47.2 ps at SS (148 late in the free-running group up to +79.7 ps, 170 early in the prefetcher down to -66.6 ps), so F14 was stopped here; record ""Closure"""
+G17,2026-12-29,67c8375,global route of C14 (F14's tree) alone,8.6,0.0,15.0,0,,,,"repair rounds -14.4, +2.2 and +8.9 ps at SS (G14: +2.9 ps); worst endpoints lane captures (u_lane1.diff21[15]_reg/D); no clock-gate enable among them; 3,141 s; not routed further; record ""Closure"""
