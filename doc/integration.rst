@@ -531,7 +531,7 @@ specification*, section Minimum reset lengths.
 
 The ports close two ``clk`` edges after ``rst_n`` falls and open on the third edge after it rises, so no
 port completes a transfer while the logic behind it is in reset. The first pixel beat can transfer on the
-fifth edge after release. What each reset alone does at the ports is stated in *Yardang-LSC interface*,
+fourth edge after release. What each reset alone does at the ports is stated in *Yardang-LSC interface*,
 section Resets at the ports.
 
 ``test_mode`` bypasses both synchronizers. The four synchronizer flops are the only registers outside

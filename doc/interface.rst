@@ -324,7 +324,7 @@ for the whole frame. A beat after an end-of-line beat starts the next line at pi
 
 Beats that arrive after the last line of a frame and before the next start of frame continue the line
 count. Their vertical position passes the last grid row and is clamped there, and they are corrected with
-the active grid.
+the active grid. Around an applied commit, each of their settings may be the old or the new one.
 
 
 AXI read master
@@ -683,9 +683,11 @@ Commit
 
 A commit copies every shadow field into its working copy in one cycle. It is applied in the first cycle
 in which no frame is in progress (``STATUS.11`` is 0), so a commit requested during a frame is applied on
-the edge after the end-of-line beat of line ``HEIGHT`` - 1. If a start-of-frame beat is accepted first (a
-frame shorter than ``HEIGHT``), the commit is applied on that edge and governs the whole frame that this
-beat starts, that beat included.
+the second edge after the end-of-line beat of line ``HEIGHT`` - 1 is accepted (``STATUS.11`` falls on the
+first). If a start-of-frame beat is accepted first (a frame shorter than ``HEIGHT``), the commit is
+applied on that edge and governs the whole frame that this beat starts, that beat included. Every beat of
+a frame is corrected with the configuration in force at its start-of-frame beat, also when it leaves
+after the commit.
 
 When the commit is applied, the shadow values are checked. Each count must lie in its range, and
 breakpoints 0 to count - 1 of each axis must rise strictly. A commit that fails copies nothing, sets
@@ -707,9 +709,10 @@ Memory BIST
 
 A write of 1 to ``BIST_CTRL.START`` starts a run when the working ``CTRL.ENABLE`` is 0, no fetch, blend
 or line setup is running, no frame is in progress and no beat is in flight. Otherwise ``STATUS.9`` is set
-and nothing else happens. A run takes about 5,130 cycles. It sets ``STATUS.6`` while it runs, then
-``STATUS.7``, ``STATUS.8`` and ``BIST_RESULT``. The run leaves every bank invalid, so frames pass at unity
-gain until you commit with ``CTRL.ENABLE`` set and the new grid becomes active.
+and nothing else happens. A run takes about 5,130 cycles. A run clears ``STATUS.8`` and ``BIST_RESULT``
+when it starts. It sets ``STATUS.6`` while it runs, then ``STATUS.7``, ``STATUS.8`` and ``BIST_RESULT``.
+The run leaves every bank invalid, so frames pass at unity gain until you commit with ``CTRL.ENABLE`` set
+and the new grid becomes active.
 
 
 Resets at the ports
@@ -731,9 +734,8 @@ that logic is in reset.
        ``clk`` edge after ``rst_n`` falls. Beats in the block and a burst in flight are lost. Every core
        register returns to its reset value. APB accesses end at once with ``apb_pslverr`` once the APB
        side sees the reset, about three ``pclk`` cycles after it begins. ``lens_valid`` is ignored.
-       Counting from the first ``clk`` edge after ``rst_n`` rises, the logic and the ports leave reset
-       at the third edge, ``pix_in_ready`` rises at the fourth and the first beat can transfer at the
-       fifth.
+       Counting from the first ``clk`` edge after ``rst_n`` rises, the logic, the ports and
+       ``pix_in_ready`` leave reset at the third edge, and the first beat can transfer at the fourth.
    * - ``presetn`` alone
      - ``apb_pready`` is low from the third ``pclk`` edge after ``presetn`` falls until the third edge
        after it rises. The core keeps its registers and configuration and keeps processing frames. An
@@ -823,9 +825,13 @@ free, any of the stated outcomes is correct.
      - Refused with ``STATUS.9``. Nothing else changes.
    * - BIST start while a run is in progress
      - Ignored.
+   * - BIST start in the cycle in which a beat is accepted
+     - The run starts or is refused. The beat leaves at unity gain, and a row job that it asks for runs
+       after the run, so its line can stall until then.
    * - traffic while BIST runs
      - ``pix_in_ready`` is low and no AXI request is sent. Lens reports are captured, and no fetch or
-       blend starts before the run ends. APB accesses proceed normally.
+       blend starts before the run ends. The tracker takes the newest report only after the run, so
+       ``LENS_CELL`` keeps its value during it. APB accesses proceed normally.
    * - commit while BIST runs
      - The commit is applied. The end of the run then invalidates every bank again. The order is free
        whether the block fetches and blends after the run without a further commit. Gains are correct

@@ -302,14 +302,14 @@ Configuration and commit
 Every configuration field (``CTRL.ENABLE``, ``GRID_BASE``, ``HSTEP``, ``VSTEP``, ``HEIGHT``, the
 breakpoint counts and the breakpoints) has a shadow copy and a working copy. You write and read the
 shadow. The units use only the working copies. A commit copies every shadow into its working copy in one
-cycle, so a partial update is never used.
+cycle, so a frame never uses a partial update.
 
 A commit that you request with ``COMMIT`` is applied in the first cycle in which no frame is in progress.
 A commit requested between frames is applied at once, and one requested during a frame is applied when
 that frame ends. If a start-of-frame beat is accepted before the frame has ended, the commit is applied on
-that edge and applies to the whole frame that this beat starts, the beat included. A frame is in progress from an accepted start-of-frame beat to the accepted
-end-of-line beat of line ``HEIGHT`` - 1, counted with the working ``HEIGHT``. A ``HEIGHT`` of 0 counts as
-1.
+that edge and applies to the whole frame that this beat starts, the beat included. A frame is in progress
+(``STATUS.11``) from the edge that accepts a start-of-frame beat to the edge after the end-of-line beat of
+line ``HEIGHT`` - 1 is accepted, counted with the working ``HEIGHT``. A ``HEIGHT`` of 0 counts as 1.
 
 Before it copies, the commit checks the shadow values. Each breakpoint count must lie in its range (zoom 1
 to 32, focus 1 to 16, iris 1 to 8), and the breakpoints below each count must rise strictly. A commit
@@ -327,6 +327,8 @@ An applied commit has these effects:
 * The prefetcher clears every corner-bank flag and tag. A burst in flight becomes stale. Its remaining
   beats are accepted and discarded, and its bank stays busy until the last beat and is then free and
   invalid.
+* Until the tracker publishes again, the prefetcher may fetch corners of the previous result. No blend
+  starts on them, because the tracker publishes before any burst can end.
 * A running blend stops at once and never reports completion.
 * The standby working bank loses its valid, finished and line-0 flags. A line-0 job for it is dropped.
 * The active working bank and its line-0 row stay valid and in use until a swap replaces them.
@@ -344,8 +346,11 @@ A newer report overwrites an older one that the tracker has not taken yet.
 The tracker takes the held position and clears the new-position flag in the same cycle, unless another
 report arrives in that cycle. It searches the breakpoints of each axis, divides for the three fractions
 and forms the eight corner weights by the formulas above. It then publishes the six lattice indices, the
-eight weights and the axis and direction of the last move of a lo index. The whole computation takes
-about 30 cycles (estimate). The tracker publishes only after a position has been captured since reset.
+eight weights and the axis and direction of the last move of a lo index. The first result after reset
+is compared with lo indices of 0. The computation takes 53 to 85 cycles. The tracker latches the position
+in one cycle, searches in 2 up to the largest breakpoint count plus 2 (34 with 32 zoom breakpoints),
+divides in 13, forms the weights in 36 and publishes in one. It publishes only after a position has been
+captured since reset.
 
 Prefetch and the bank table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,9 +377,9 @@ always go first.
 
 A burst with an error response on any beat leaves its bank invalid. The block records the burst's address
 and the response of its first erroring beat in ``ERR_ADDR`` and ``ERR_INFO`` and sets ``STATUS.10``,
-unless an earlier error is still recorded. The first error stays until you clear it. The
-grid is not fetched again until a new result or a commit. Its corners stay missing, so no blend starts,
-and the frames keep the active grid.
+unless an earlier error is still recorded. The first error stays until you clear it. The grid is not
+fetched again until the lens moves to another cell or a commit is applied. Its corners stay missing, so no
+blend starts, and the frames keep the active grid.
 
 A commit gives every burst an epoch. Beats of a burst that a commit made stale are drained and discarded,
 and never mark their bank valid.
@@ -623,9 +628,10 @@ For ``rst_n`` falling between clk edges N and N+1:
    * - N+5
      - gated units reset
 
-Release mirrors this. Counting from the first edge after ``rst_n`` rises, the logic and the ports come
-out of reset on the third edge, ``pix_in_ready`` can rise on the fourth and the first beat can transfer
-on the fifth. ``presetn`` follows the same edges on ``pclk``.
+Release mirrors this. Counting from the first edge after ``rst_n`` rises, the logic, the ports and
+``pix_in_ready`` come out of reset on the third edge, and the first beat can transfer on the fourth.
+``pix_in_ready`` is high from that edge, because its register is held at 1 in reset. ``presetn`` follows
+the same edges on ``pclk``.
 
 ``test_mode`` bypasses both synchronizers, so that the reset ports act directly during test. The four
 synchronizer flops are the only registers outside the scan chains.
