@@ -295,9 +295,9 @@ Line and frame stalls
 The block prepares the vertical interpolation of line y + 1 while line y passes. After an accepted
 end-of-line beat, ``pix_in_ready`` stays low until that row is complete. A line of 160 pixels or more at
 full rate never causes this stall. The one exception is the line during whose start the block was
-preparing line 0 of a newly blended grid. Such a line needs 320 pixels to hide both jobs. Shorter lines
-can stall after their end-of-line beat. The first beat of the next line can then transfer at the latest
-80 cycles after the first beat of the short line, or about 160 cycles in the exception.
+preparing line 0 of a newly blended grid, or had that job waiting. Such a line needs 320 pixels to hide
+both jobs. Shorter lines can stall after their end-of-line beat. The first beat of the next line can then
+transfer at the latest 80 cycles after the first beat of the short line, or 155 cycles in the exception.
 
 No stall happens at a start of frame. Line 0 of every grid that can be active is prepared in advance.
 
@@ -491,7 +491,7 @@ Registers are 32 bits wide at word addresses. The access codes are:
      - BIST_DONE
      - 0
      - RO
-     - a BIST run has ended, cleared by the next start
+     - a BIST run has ended, cleared when the next run starts
    * -
      -
      - 8
@@ -812,7 +812,8 @@ free, any of the stated outcomes is correct.
      - The blend writes only the standby bank. Row setup reads it only after the blend has finished, and
        reads the active bank otherwise.
    * - next-line job and line-0 job both requested
-     - The next-line job goes first. A running job is finished first.
+     - The line-0 job goes first. A running job is finished first, except a next-line job of a frame that
+       a start-of-frame beat has ended, which is stopped.
    * - error on a burst that a commit made stale
      - The error is recorded.
    * - error recorded in the cycle of a write to ``ERR_INFO``

@@ -469,16 +469,17 @@ The pixel stream asks for two kinds of job:
 * A line-0 job, requested when the standby bank is finished and not line-0 ready, reads the standby bank
   and writes its line-0 row.
 
-A next-line job goes first when both are waiting. A running job is never stopped, except a line-0 job
-that a commit drops. A job reads the four grid rows r-1 to r+2 of each of the 17 columns, 68 words, and
-writes the two 16-bit results of each column into the row. A next-line job writes its last row entry at
-most 78 cycles after the beat that asked for it was accepted, and a line-0 job takes as long from its
+A line-0 job goes first when both are waiting, so a stream of short lines or frames cannot hold it back. A
+running job is never stopped, except a line-0 job that a commit drops and a next-line job of a frame that
+a start-of-frame beat ends. A job reads the four grid rows r-1 to r+2 of each of the 17 columns, 68 words,
+and writes the two 16-bit results of each column into the row. A next-line job writes its last row entry
+at most 78 cycles after the beat that asked for it was accepted, and a line-0 job takes as long from its
 start (see Derived sizes and margins).
 
-After an accepted end-of-line beat, ``pix_in_ready`` stays low until the row of the next line is
-complete. At full rate a line of 160 pixels (80 beats) or more therefore never stalls, unless a line-0 job
-was running when the line began. In that case the next-line job may wait up to 78 cycles more, and a line
-needs 320 pixels to hide both. Shorter lines stall after their end-of-line beat.
+After an accepted end-of-line beat, ``pix_in_ready`` stays low until the row of the next line is complete.
+At full rate a line of 160 pixels (80 beats) or more therefore never stalls, unless a line-0 job was
+running or waiting when the line began. In that case the next-line job may wait up to 78 cycles more, and
+a line needs 320 pixels to hide both. Shorter lines stall after their end-of-line beat.
 
 Pixel lanes
 ~~~~~~~~~~~
@@ -1730,6 +1731,18 @@ bits (75,631 cells; the shadow registers lost their clock gates and the floorpla
 and one kept the whole check in a register computed one cycle ahead (72,257 cells), whose 22 levels from
 the write address to that register read -13.0 ps at the tree stage of its build (C13) and were the worst
 endpoint when global route's repair began.
+
+Three defects at the ports changed the logic again. Each has a run of the bench that fails on the logic
+before the change and passes after it:
+
+* Row setup started a waiting line-0 job only in a cycle with no next-line job to start, which short lines
+  or a stream of start-of-frame beats never leave, so a new grid never swapped in while they lasted (run
+  ``short_lines``). A waiting line-0 job now goes first, and a start-of-frame beat stops the next-line job
+  of the frame that it ends, so no line waits for more than one other job.
+* The line count wrapped after line 8,191, so lines past it took the gains of the top grid rows again (run
+  ``tall_frame``). The count now stops at 8,190 and 8,191 in turn, which keeps each line's parity.
+* A refused BIST start cleared ``STATUS.7`` (run ``bist_refused``). The flag is now cleared when a run
+  starts.
 
 .. list-table::
    :header-rows: 1

@@ -469,12 +469,14 @@ module lsc_apb_regs (
       if (bist_done_pulse) begin
         bist_done_sticky <= 1'b1;
       end
+      if (bist_busy) begin
+        bist_done_sticky <= 1'b0;
+      end
       if (bist_refused_pulse) begin
         bist_refused_sticky <= 1'b1;
       end
       if (write_bist && access_wdata[0]) begin
         bist_start_tgl <= !bist_start_tgl;
-        bist_done_sticky <= 1'b0;
         bist_refused_sticky <= 1'b0;
       end
     end

@@ -175,6 +175,14 @@ module lsc_pixel_stream (
   assign beat_unity = !(cfg_enable && has_grid && started);
 
   // Count lines
+  // The count stops at 8190 and 8191 in turn, so a line past them keeps its
+  // parity and never reads as line 0 or 1 again.
+  localparam logic [12:0] LINE_LAST = 13'h1FFF;
+
+  function automatic logic [12:0] line_after(logic [12:0] value);
+    return (value == LINE_LAST) ? LINE_LAST - 13'd1 : value + 13'd1;
+  endfunction
+
   logic [12:0] line;
 
   always_ff @(posedge clk) begin
@@ -184,7 +192,7 @@ module lsc_pixel_stream (
       if (pix_in_sof) begin
         line <= 13'd0;
       end else if (after_eol) begin
-        line <= line + 13'd1;
+        line <= line_after(line);
       end
     end
   end
@@ -285,7 +293,6 @@ module lsc_pixel_stream (
   logic        line_accept;
   logic [12:0] line_next;
   logic        grid_line;
-  logic        job_stale;
   logic        next_pending;
   logic        next_ready;
   logic        next_ready_next;
@@ -294,18 +301,24 @@ module lsc_pixel_stream (
   logic        issue_now;
   logic        issue_next;
   logic        issue_line0;
+  logic        line0_wait;
   logic        withdraw;
 
   assign line_accept = accept && line_start;
-  assign line_next = pix_in_sof ? 13'd0 : line + 13'd1;
+  assign line_next = pix_in_sof ? 13'd0 : line_after(line);
   assign grid_line = started_next && (swap || has_grid);
   assign stale_now = sof_accept && job_req && job_kind == JOB_NEXT;
-  assign next_done = job_done && job_req && job_kind == JOB_NEXT && !job_stale && !stale_now;
+  assign next_done = job_done && job_req && job_kind == JOB_NEXT && !stale_now;
   assign line0_done = job_done && job_req && job_kind == JOB_LINE0;
-  assign issue_now = line_accept && grid_line && !job_req && !bist_active;
-  assign issue_next = !job_req && next_pending && !line_accept && !bist_active;
-  assign issue_line0 = !job_req && !next_pending && !line_accept && !bist_active && !commit_change && !bist_clear && finished[standby_bank] && !l0_ready[standby_bank];
-  assign withdraw = job_req && job_kind == JOB_LINE0 && (commit_change || bist_clear);
+  assign line0_wait = !commit_change && !bist_clear && finished[standby_bank] && !l0_ready[standby_bank];
+
+  // A waiting line-0 job goes first, so lines that keep row setup busy never
+  // starve it. A start of frame withdraws a running next-line job, whose line
+  // never comes, so a line waits for at most one other job.
+  assign issue_line0 = !job_req && !bist_active && line0_wait;
+  assign issue_now = line_accept && grid_line && !job_req && !bist_active && !line0_wait;
+  assign issue_next = !job_req && next_pending && !line_accept && !bist_active && !line0_wait;
+  assign withdraw = job_req && (job_kind == JOB_LINE0 ? (commit_change || bist_clear) : stale_now);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -318,31 +331,21 @@ module lsc_pixel_stream (
   end
 
   always_ff @(posedge clk) begin
-    if (issue_now) begin
-      job_kind <= JOB_NEXT;
-      job_line <= line_next + 13'd1;
-      job_bank <= swap ? standby_bank : active;
-      job_row <= {1'b0, line_next[0]};
-    end else if (issue_next) begin
-      job_kind <= JOB_NEXT;
-      job_line <= line + 13'd1;
-      job_bank <= active;
-      job_row <= {1'b0, line[0]};
-    end else if (issue_line0) begin
+    if (issue_line0) begin
       job_kind <= JOB_LINE0;
       job_line <= 13'd0;
       job_bank <= standby_bank;
       job_row <= 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      job_stale <= 1'b0;
-    end else if (job_req && job_done) begin
-      job_stale <= 1'b0;
-    end else if (stale_now) begin
-      job_stale <= 1'b1;
+    end else if (issue_now) begin
+      job_kind <= JOB_NEXT;
+      job_line <= line_after(line_next);
+      job_bank <= swap ? standby_bank : active;
+      job_row <= {1'b0, line_next[0]};
+    end else if (issue_next) begin
+      job_kind <= JOB_NEXT;
+      job_line <= line_after(line);
+      job_bank <= active;
+      job_row <= {1'b0, line[0]};
     end
   end
 

@@ -408,7 +408,12 @@ module lsc_row_setup (
 
   // Check the request handshake and the line sequence
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !(wb_ce != 2'b00 && !busy));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(start && job_kind != JOB_LINE0 && job_line > 13'd1 && job_line != last_line + 13'd1));
+  // The stream's line count stops at 8190 and 8191 in turn
+  logic [12:0] line_expected;
+
+  assign line_expected = (last_line == 13'h1FFF) ? 13'h1FFE : last_line + 13'd1;
+
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(start && job_kind != JOB_LINE0 && job_line > 13'd1 && job_line != line_expected));
 `endif
 
 endmodule
