@@ -11,9 +11,10 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_STAGES := 6_final 5_3_vt 5_route 4_cts 3_place 3_2_scan_stitch
 CHECKS_DB ?= $(firstword $(wildcard $(CHECKS_STAGES:%=$(CHECKS_DESIGN)/%.odb)) $(CHECKS_DESIGN)/3_place.odb)
 
-.PHONY: checks xcheck scan-check vt-check util-check chain-check clock-check power-ratio gate-check estimate-check checks-force
+.PHONY: checks xcheck scan-check vt-check util-check chain-check clock-check power-ratio gate-check estimate-check bench-runs \
+    checks-force
 
-checks: xcheck scan-check vt-check util-check chain-check clock-check power-ratio gate-check estimate-check
+checks: xcheck scan-check vt-check util-check chain-check clock-check power-ratio gate-check estimate-check bench-runs
 
 $(CHECKS_OUT)/.exists:
 	@if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi
@@ -148,3 +149,42 @@ estimate-check: | $(CHECKS_OUT)/.exists
 	$(call checks_need,$(ESTIMATE_GLOBAL) $(ESTIMATE_ROUTE) $(ESTIMATE_SPEF))
 	CHECKS_THREADS=$(CHECKS_THREADS) BUILD_DIR=$(CHECKS_DESIGN) $(CHECKS_DIR)/estimate_check.sh $(ESTIMATE_GLOBAL) \
 	    $(ESTIMATE_ROUTE) $(ESTIMATE_SPEF)
+
+# Bench runs outside the sign-off list, one after the other, on the RTL of design.json or on BENCH_RUNS_RTL=
+BENCH_RUNS := short_lines tall_frame bist_refused
+BENCH_RUNS_OUT ?= $(CHECKS_OUT)/bench_runs
+BENCH_RUNS_RTL ?= $(CHECKS_RTL)
+
+# Build again when the list of RTL files changes, not only when one of them is newer
+$(BENCH_RUNS_OUT)/rtl_files: checks-force | $(CHECKS_OUT)/.exists
+	@mkdir -p $(BENCH_RUNS_OUT)
+	@echo "$(BENCH_RUNS_RTL)" | cmp -s - $@ || echo "$(BENCH_RUNS_RTL)" > $@
+
+$(BENCH_RUNS_OUT)/obj/bench: $(BENCH_RUNS_OUT)/rtl_files design.json $(BENCH_RUNS_RTL) $(CHECKS_BENCH) $(CHECKS_SIM_MODELS)
+	@echo "bench-runs: building the bench on $(words $(BENCH_RUNS_RTL)) RTL files, log $(BENCH_RUNS_OUT)/build.log"
+	$(CHECKS_VERILATOR) --x-initial unique --x-assign unique --top-module yardang_lsc_tb -Mdir $(BENCH_RUNS_OUT)/obj -o bench \
+	    $(CHECKS_BENCH) $(BENCH_RUNS_RTL) $(CHECKS_SIM_MODELS) > $(BENCH_RUNS_OUT)/build.log 2>&1 \
+	    || { tail -20 $(BENCH_RUNS_OUT)/build.log; echo "FAIL bench-runs: the bench does not build"; exit 1; }
+
+# A run passes only with a clean exit, BENCH PASS as the bench's last line, and no BENCH FAIL, error or failed assertion
+bench-runs: $(BENCH_RUNS_OUT)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    log=$(BENCH_RUNS_OUT)/$$run.log; \
+	    rm -f $$log; \
+	    echo "bench-runs: running $$run, log $$log"; \
+	    start=$$(date +%s); \
+	    $(BENCH_RUNS_OUT)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.943 > $$log 2>&1; \
+	    status=$$?; \
+	    if [ ! -s $$log ]; then echo "FAIL bench-runs: $$run wrote no log"; failed=$$((failed + 1)); continue; fi; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -qE '^BENCH FAIL|^ERROR |%Error|Assertion failed' $$log; then \
+	        echo "bench-runs: $$run BENCH PASS in $$(( $$(date +%s) - start )) s"; \
+	    else \
+	        grep -E '^ERROR |%Error|Assertion failed' $$log | head -5; \
+	        echo "FAIL bench-runs: $$run (exit $$status, last line '$$last'), see $$log"; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL bench-runs: $$failed of $(words $(BENCH_RUNS)) runs failed"; exit 1; fi; \
+	echo "bench-runs: pass, $(BENCH_RUNS)"

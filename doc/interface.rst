@@ -297,7 +297,7 @@ end-of-line beat, ``pix_in_ready`` stays low until that row is complete. A line 
 full rate never causes this stall. The one exception is the line during whose start the block was
 preparing line 0 of a newly blended grid, or had that job waiting. Such a line needs 320 pixels to hide
 both jobs. Shorter lines can stall after their end-of-line beat. The first beat of the next line can then
-transfer at the latest 80 cycles after the first beat of the short line, or 155 cycles in the exception.
+transfer at the latest 80 cycles after the first beat of the short line, or 157 cycles in the exception.
 
 No stall happens at a start of frame. Line 0 of every grid that can be active is prepared in advance.
 

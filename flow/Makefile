@@ -148,7 +148,7 @@ signoff-early: $(BUILD)/3_2_scan_stitch.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $(BUILD)/3_2_scan_stitch.odb --out build/signoff_early
 
 # Run every CI step, even after a failure, and count them
-CI_STEPS := model-test signoff-ci stitch ci-checks signoff-early check-floorplan
+CI_STEPS := model-test signoff-ci bench-runs stitch ci-checks signoff-early check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -2627,6 +2627,484 @@ module yardang_lsc_tb;
     end
   endtask
 
+  // Line times at full rate
+
+  localparam int AMBIGUOUS = -2;
+  localparam int STALL_LIMIT = 80;
+  localparam int STALL_LIMIT_LINE0 = 157;
+
+  typedef struct {
+    longint first;
+    int gap;
+    int beats;
+    bit sof;
+    bit cut;
+  } line_record_t;
+
+  bit stall_watch = 0;
+  line_record_t line_records [$];
+  longint stall_first = -1;
+  int stall_beats = 0;
+  bit stall_sof = 0;
+  bit stall_steady = 0;
+  bit stall_last_eol = 0;
+  longint sof_cycle_of [int];
+  int frame_grid [int];
+  int stall_frames_checked = 0;
+  int stall_open_frame = -1;
+  int stall_longest = 0;
+
+  // Moves, each with its grid and the cycle at which STATUS.3 was seen, or -1
+  longint move_cycle [$];
+  int move_grid [$];
+  longint move_ready [$];
+
+  // Read the monitor's records between edges, once each edge has been handled
+  always @(negedge clk) begin
+    if (stall_watch) begin
+      // Time each line from its first beat to the next line's first beat
+      if (in_fire && in_queue.size() > 0) begin
+        in_beat_t b;
+        b = in_queue[in_queue.size() - 1];
+        if (b.x == 0) begin
+          if (stall_first >= 0 && stall_steady) begin
+            line_record_t r;
+            r.first = stall_first;
+            r.gap = int'(b.accepted - stall_first);
+            r.beats = stall_beats;
+            r.sof = stall_sof;
+            r.cut = b.sof && !stall_last_eol;
+            line_records.push_back(r);
+          end
+          stall_first = b.accepted;
+          stall_beats = 0;
+          stall_sof = b.sof;
+          stall_steady = 1'b1;
+        end
+        stall_beats++;
+        stall_last_eol = b.eol;
+        if (b.sof) sof_cycle_of[b.frame] = b.accepted;
+      end
+
+      // A line that the source left idle is not timed
+      if (pix_in_valid !== 1'b1) stall_steady = 1'b0;
+
+      // Note the one grid that each finished frame used
+      if (frames_checked == stall_frames_checked + 1 && stall_open_frame >= 0) begin
+        frame_grid[stall_open_frame] = last_frame_set.size() == 1 ? last_frame_set[0] : AMBIGUOUS;
+      end
+    end else begin
+      stall_first = -1;
+    end
+    stall_frames_checked = frames_checked;
+    stall_open_frame = out_frame;
+  end
+
+  // Start of the first frame from a cycle on that used only the given grid, or -1
+  function automatic longint first_swap(int grid, longint from);
+    longint found;
+    found = -1;
+    foreach (frame_grid[f]) begin
+      if (frame_grid[f] == grid && sof_cycle_of.exists(f) && sof_cycle_of[f] >= from) begin
+        if (found < 0 || sof_cycle_of[f] < found) found = sof_cycle_of[f];
+      end
+    end
+    return found;
+  endfunction
+
+  // A line-0 job may run or wait from a move until its grid is seen ready or in use, or to the end
+  function automatic void line0_windows(output longint open_at [$], output longint close_at [$]);
+    open_at.delete();
+    close_at.delete();
+    foreach (move_cycle[m]) begin
+      longint close;
+      close = first_swap(move_grid[m], move_cycle[m]);
+      if (move_ready[m] >= 0 && (close < 0 || move_ready[m] < close)) close = move_ready[m];
+      open_at.push_back(move_cycle[m]);
+      close_at.push_back(close < 0 ? 64'h7FFF_FFFF_FFFF_FFFF : close);
+    end
+  endfunction
+
+  // Hold each short line to 80 cycles, or 157 where a line-0 job may run or wait at its start.
+  // The window is taken from the move to the first sight of its grid, so it is never too short.
+  task automatic judge_stalls(string part);
+    int lines;
+    int waited;
+    int longest;
+    int longest_free;
+    int cut_free;
+    int cut_waited;
+    longint open_at [$];
+    longint close_at [$];
+    line0_windows(open_at, close_at);
+    lines = 0;
+    waited = 0;
+    longest = 0;
+    longest_free = 0;
+    cut_free = 0;
+    cut_waited = 0;
+    foreach (line_records[i]) begin
+      line_record_t r;
+      bit waiting;
+      r = line_records[i];
+      if (r.beats >= 80) continue;
+      waiting = 1'b0;
+      foreach (open_at[w]) begin
+        if (r.first >= open_at[w] && r.first < close_at[w]) waiting = 1'b1;
+      end
+      lines++;
+      if (r.gap > longest) longest = r.gap;
+      if (waiting) begin
+        waited++;
+        if (r.cut && r.gap < 76) cut_waited++;
+      end else begin
+        if (r.gap > longest_free) longest_free = r.gap;
+        if (r.cut && r.gap < 76) cut_free++;
+      end
+      if (r.gap > STALL_LIMIT_LINE0) begin
+        bench_error($sformatf("%s: line of %0d beats from cycle %0d took %0d cycles, over %0d", part, r.beats, r.first,
+                              r.gap, STALL_LIMIT_LINE0));
+      end else if (!waiting && r.gap > STALL_LIMIT) begin
+        bench_error($sformatf("%s: line of %0d beats from cycle %0d with no line-0 job took %0d cycles, over %0d",
+                              part, r.beats, r.first, r.gap, STALL_LIMIT));
+      end
+    end
+    if (longest > stall_longest) stall_longest = longest;
+    $display("%0t ns: %s: %0d short lines timed, %0d where a line-0 job may run or wait", $realtime, part, lines, waited);
+    $display("%0t ns: %s: longest %0d cycles, %0d without a line-0 job", $realtime, part, longest, longest_free);
+    $display("%0t ns: %s: %0d starts of frame in mid-line during the next line's setup, %0d where a line-0 job may wait",
+             $realtime, part, cut_free + cut_waited, cut_waited);
+    if (lines == 0) bench_error($sformatf("%s: no short line was timed", part));
+    line_records.delete();
+  endtask
+
+  // Report a move and return its grid and cycle
+  task automatic move_in_cell(int zn, int fn, int inum, output int grid, output longint report);
+    int grids_before;
+    grids_before = cand_count;
+    lens_cell_report(2, zn, 1, fn, 1, inum);
+    grid = cand_count - 1;
+    report = cycle;
+    if (cand_count == grids_before) bench_error("bench: the move gave no new grid");
+    move_cycle.push_back(report);
+    move_grid.push_back(grid);
+    move_ready.push_back(-1);
+  endtask
+
+  // Queue frames of short lines for about the given number of cycles, with 1 to max_lines lines a frame.
+  // The last line of a frame ends without an end of line in cut_pct percent of frames, before its next-line
+  // job can end, so the next start of frame arrives in mid-line while that job runs.
+  task automatic queue_short_frames(int cycles, int max_lines, int cut_pct);
+    int queued;
+    queued = 0;
+    while (queued < cycles) begin
+      int lines;
+      lines = rnd_range(8, 1, max_lines);
+      for (int y = 0; y < lines; y++) begin
+        int beats;
+        bit cut;
+        cut = y == lines - 1 && rnd_pct(8, cut_pct);
+        beats = cut ? rnd_range(8, 1, 60) : rnd_range(8, 1, 79);
+        queued += cut ? beats : 80;
+        for (int b = 0; b < beats; b++) begin
+          source_item_t item;
+          item.data = {pixel_value(), pixel_value()};
+          item.sof = y == 0 && b == 0;
+          item.eol = !cut && b == beats - 1;
+          item.gap = 0;
+          source_queue.push_back(item);
+        end
+      end
+    end
+  endtask
+
+  // Queue frames of a line 0 of 10 beats and a line 1 of 70 beats without an end of line. The next start of
+  // frame cuts line 1 before the job for line 2 can end.
+  localparam int CUT_LINE0_BEATS = 10;
+  localparam int CUT_LINE1_BEATS = 70;
+  localparam int CUT_WAITED = (STALL_LIMIT + STALL_LIMIT_LINE0) / 2;
+
+  task automatic queue_cut_frames(int frames);
+    for (int f = 0; f < frames; f++) begin
+      for (int b = 0; b < CUT_LINE0_BEATS + CUT_LINE1_BEATS; b++) begin
+        source_item_t item;
+        item.data = {pixel_value(), pixel_value()};
+        item.sof = b == 0;
+        item.eol = b == CUT_LINE0_BEATS - 1;
+        item.gap = 0;
+        source_queue.push_back(item);
+      end
+    end
+  endtask
+
+  // Longest line 0 of the given beats that began at or after a cycle
+  function automatic int longest_line0(int beats, longint from);
+    int longest;
+    longest = 0;
+    foreach (line_records[i]) begin
+      line_record_t r;
+      r = line_records[i];
+      if (r.sof && r.beats == beats && r.first >= from && r.gap > longest) longest = r.gap;
+    end
+    return longest;
+  endfunction
+
+  // short_lines: a new grid swaps in while short lines or one-beat frames flow, within bounded line times
+  task automatic run_short_lines();
+    bit [31:0] status;
+    bit [31:0] data;
+    int first_sof;
+    int grid;
+    int beats;
+    int polls;
+    bit busy_seen;
+    bit done_seen;
+    longint report;
+    longint ready;
+    longint first;
+    longint swap;
+    int cut_longest;
+    int cut_shift [4] = '{0, 74, 37, 111};
+    source_mode = 0;
+    sink_mode = 0;
+    plan_standard(52, 400);
+    want_vstep = (12 << 20) / 400;
+    power_on();
+    write_config(1'b1);
+    lens_cell_report(2, 5, 1, 9, 1, 3);
+    settle("short_lines bring-up", 8, 52);
+    stall_watch = 1'b1;
+
+    // Move inside the cell during a frame of 400 lines of 26 beats, the next frame right behind it
+    first_sof = sof_count;
+    queue_frame(400, 52, 0, 0);
+    queue_frame(8, 52, 0, 0);
+    wait (sof_count > first_sof && in_y >= 10);
+    move_in_cell(11, 4, 12, grid, report);
+    $display("%0t ns: short_lines: move at line %0d of 400", $realtime, in_y);
+
+    // Poll STATUS until the swap is ready, while the 400 lines flow
+    ready = -1;
+    busy_seen = 1'b0;
+    done_seen = 1'b0;
+    polls = 0;
+    while (sof_count == first_sof + 1) begin
+      read_status(status);
+      polls++;
+      if (status[ST_BLEND_BUSY] && !busy_seen) begin
+        $display("%0t ns: short_lines: blend running at line %0d (STATUS %h)", $realtime, in_y, status);
+        busy_seen = 1'b1;
+      end
+      if (busy_seen && !status[ST_BLEND_BUSY] && !done_seen) begin
+        reg_read(REG_REBLEND_CYCLES, data);
+        $display("%0t ns: short_lines: blend done at line %0d, REBLEND_CYCLES %0d (STATUS %h)", $realtime, in_y, data,
+                 status);
+        done_seen = 1'b1;
+      end
+      if (status[ST_SWAP_READY]) begin
+        if (sof_count == first_sof + 1) ready = cycle;
+        break;
+      end
+    end
+    if (ready < 0) begin
+      bench_error($sformatf("short_lines: STATUS.3 never read 1 during the 400 short lines (%0d reads in %0d cycles, STATUS %h)",
+                            polls, cycle - report, status));
+    end else begin
+      $display("%0t ns: short_lines: STATUS.3 reads 1 at line %0d of 400, %0d cycles after the move", $realtime, in_y,
+               ready - report);
+    end
+    wait_drain();
+    close_output_frame();
+    check_latest("short_lines frame after the 400 short lines");
+    move_ready[move_ready.size() - 1] = ready;
+    judge_stalls("short_lines frame of 400 short lines");
+
+    // Move, then frames of one beat each, one a cycle, with no end of line
+    settle("short_lines before one-beat frames", 8, 52);
+    move_in_cell(2, 13, 7, grid, report);
+    verbose = 1'b0;
+    beats = accepted_beats;
+    for (int k = 0; k < 3000; k++) begin
+      source_item_t item;
+      item.data = {16'h4000 | 16'(rnd(8)), 16'h4000 | 16'(rnd(8))};
+      item.sof = 1'b1;
+      item.eol = 1'b0;
+      item.gap = 0;
+      source_queue.push_back(item);
+    end
+    wait (accepted_beats > beats);
+    first = last_accept;
+    $display("%0t ns: short_lines: 3000 one-beat frames started", $realtime);
+    wait_drain();
+    close_output_frame();
+    verbose = 1'b1;
+    if (accepted_beats - beats != 3000 || last_accept - first + 1 != 3000) begin
+      bench_error($sformatf("short_lines: %0d one-beat frames took %0d cycles, not one a cycle", accepted_beats - beats,
+                            last_accept - first + 1));
+    end
+
+    // A start of frame takes the grid as soon as its line 0 is ready, so STATUS.3 is too brief to poll here;
+    // the frames that use the new grid show that it became ready while they flowed
+    swap = first_swap(grid, report);
+    if (swap < 0 || swap > last_accept) begin
+      bench_error("short_lines: the new grid never swapped in while the one-beat frames flowed");
+    end else begin
+      $display("%0t ns: short_lines: the new grid swapped in %0d cycles after the move, frame %0d of 3000", $realtime,
+               swap - report, swap - first + 1);
+    end
+    check_latest("short_lines end of the one-beat frames");
+    judge_stalls("short_lines one-beat frames");
+
+    // Frames of short lines cut by starts of frame, first with no grid waiting
+    settle("short_lines before frames of short lines", 8, 52);
+    queue_short_frames(3000, 4, 50);
+    wait_drain();
+    close_output_frame();
+    judge_stalls("short_lines frames of short lines, lens parked");
+
+    // Then a move at the start of each round. The tracker's 53 to 85 cycles and a blend of about 890 put
+    // the line-0 job's request 940 to 1,000 cycles after the move, where every frame is cut in mid-line.
+    for (int round = 0; round < 24; round++) begin
+      move_in_cell(2 + (round * 5) % 13, 3 + (round * 7) % 11, 1 + (round * 3) % 14, grid, report);
+      queue_short_frames(850, 4, 50);
+      queue_short_frames(400, 1, 100);
+      queue_short_frames(1200, 4, 50);
+      wait_drain();
+      close_output_frame();
+      check_latest($sformatf("short_lines round %0d", round));
+    end
+    judge_stalls("short_lines frames of short lines, a move each round");
+
+    // Cut frames: a start of frame ends line 1 while its next-line job runs and a line-0 job waits.
+    // The same move from the same place ends its blend at the same cycle. The frames repeat every
+    // 148 cycles, and the cut job runs for 70 of them, so one of the first two shifts puts the blend's
+    // end inside it. A line 0 past CUT_WAITED cycles waited for the line-0 job and for its own.
+    settle("short_lines before cut frames", 8, 52);
+    move_in_cell(4, 4, 4, grid, report);
+    settle("short_lines at the home position", 8, 52);
+    cut_longest = 0;
+    for (int attempt = 0; attempt < 4 && cut_longest <= CUT_WAITED; attempt++) begin
+      longint from;
+      int longest;
+
+      // Move, wait for the attempt's shift, then send frames past the swap
+      move_in_cell(12, 11, 10, grid, report);
+      wait_cycles(cut_shift[attempt]);
+      from = cycle;
+      queue_cut_frames(10);
+      wait_drain();
+      close_output_frame();
+      longest = longest_line0(CUT_LINE0_BEATS, from);
+      $display("%0t ns: short_lines: cut frames, attempt %0d: from %0d cycles after the move, longest line 0 %0d cycles",
+               $realtime, attempt, from - report, longest);
+      if (longest > cut_longest) cut_longest = longest;
+
+      // Return home
+      settle($sformatf("short_lines after cut frames, attempt %0d", attempt), 8, 52);
+      move_in_cell(4, 4, 4, grid, report);
+      settle($sformatf("short_lines home again, attempt %0d", attempt), 8, 52);
+    end
+    judge_stalls("short_lines cut frames");
+    if (cut_longest <= CUT_WAITED) begin
+      bench_error($sformatf("short_lines: no line 0 of the cut frames waited for a line-0 job (longest %0d cycles)",
+                            cut_longest));
+    end
+    $display("%0t ns: short_lines: cut frames: line 0 with a line-0 job waiting took %0d cycles, %s the bound of %0d",
+             $realtime, cut_longest, cut_longest == STALL_LIMIT_LINE0 ? "reaching" : "short of", STALL_LIMIT_LINE0);
+    stall_watch = 1'b0;
+    $display("%0t ns: short_lines: longest short line %0d cycles", $realtime, stall_longest);
+  endtask
+
+  // tall_frame: lines past the frame, beyond line 8191 too, stay on the last grid row with their own channel
+  task automatic run_tall_frame();
+    int lines;
+    int row;
+    int phase;
+    source_mode = 0;
+    sink_mode = 0;
+    plan_standard(64, 8191);
+    want_vstep = 1537;
+    power_on();
+    write_config(1'b1);
+    lens_cell_report(3, 6, 2, 10, 1, 5);
+    settle("tall_frame bring-up", 4, 64);
+
+    // The bench counts lines without wrapping, so line 8193 lies on the last row
+    axis_position(8193, want_vstep, V_CELLS, row, phase);
+    if (row != V_CELLS || phase != 0) bench_error($sformatf("bench: line 8193 at row %0d phase %0d", row, phase));
+
+    // Send 8,191 lines and 600 more, one beat each
+    lines = 8191 + 600;
+    queue_frame(lines, 2, 0, 0);
+    while (source_queue.size() > 0) begin
+      wait_cycles(50000);
+      $display("%0t ns: tall_frame: line %0d of %0d, %0d beats checked, %0d errors", $realtime, in_y, lines,
+               output_beats, error_count);
+    end
+    wait_drain(1000000);
+    close_output_frame();
+    reg_expect(REG_STATUS, 32'h0, 32'h800, "tall_frame frame over after 8191 lines");
+    check_latest("tall_frame");
+  endtask
+
+  // bist_refused: a refused start keeps STATUS.7, an accepted one clears it until the run ends
+  task automatic run_bist_refused();
+    bit [31:0] status;
+    bit [31:0] result;
+    int reads;
+    source_mode = 0;
+    sink_mode = 0;
+    plan_standard(64, 3);
+    power_on();
+
+    // Run BIST from idle
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_status_bit(ST_BIST_DONE, 1'b1, 40000, "bist_refused first run");
+    reg_expect(REG_STATUS, 32'h180, 32'hFFF, "bist_refused after the first run");
+    reg_read(REG_BIST_RESULT, result);
+    report_bist_result(result);
+
+    // Start a frame of three lines and send its first line
+    reg_write(REG_HEIGHT, 32'h3);
+    reg_write(REG_COMMIT, 32'h1);
+    wait_commit_applied();
+    queue_frame(1, 64, 0, 0);
+    wait_drain();
+    reg_expect(REG_STATUS, 32'h980, 32'hFFF, "bist_refused frame in progress");
+
+    // Start BIST during the frame
+    reg_write(REG_BIST_CTRL, 32'h1);
+    wait_cycles(50);
+    reg_expect(REG_STATUS, 32'hB80, 32'hFFF, "bist_refused start refused during a frame");
+
+    // End the frame
+    queue_frame(2, 64, 0, 0, 1'b0);
+    wait_drain();
+    close_output_frame();
+    reg_expect(REG_STATUS, 32'h380, 32'hFFF, "bist_refused frame over");
+
+    // Start BIST again: STATUS.7 stays 0 while it runs
+    reg_write(REG_BIST_CTRL, 32'h1);
+    reads = 0;
+    forever begin
+      read_status(status);
+      if (!status[ST_BIST_BUSY]) break;
+      reads++;
+      if (status[11:0] != 12'h040) bench_error($sformatf("bist_refused: STATUS %h while BIST runs, expected 040", status));
+      wait_cycles(200);
+    end
+    $display("%0t ns: bist_refused: %0d reads while BIST ran", $realtime, reads);
+    if (reads == 0) bench_error("bist_refused: the second BIST start was not accepted");
+    wait_status_bit(ST_BIST_DONE, 1'b1, 40000, "bist_refused second run");
+    reg_expect(REG_STATUS, 32'h180, 32'hFFF, "bist_refused after the second run");
+    reg_read(REG_BIST_RESULT, result);
+    report_bist_result(result);
+
+    // Frames pass at unity gain
+    send_frame(3, 64);
+    check_latest("bist_refused frame after BIST");
+  endtask
+
   // Main
 
   task automatic finish_run();
@@ -2656,6 +3134,9 @@ module yardang_lsc_tb;
       "resets", "lens_motion": watchdog_ns = 300000.0;
       "apb_commit": watchdog_ns = 250000.0;
       "mbist", "geometry", "lens_edges", "throughput": watchdog_ns = 150000.0;
+      "short_lines": watchdog_ns = 300000.0;
+      "tall_frame": watchdog_ns = 2000000.0;
+      "bist_refused": watchdog_ns = 40000.0;
       default: watchdog_ns = 100000.0;
     endcase
     case (test_name)
@@ -2671,6 +3152,9 @@ module yardang_lsc_tb;
       "apb_commit": run_apb_commit();
       "axi_errors": run_axi_errors();
       "geometry": run_geometry();
+      "short_lines": run_short_lines();
+      "tall_frame": run_tall_frame();
+      "bist_refused": run_bist_refused();
       default: bench_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
