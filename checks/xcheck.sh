@@ -8,12 +8,13 @@ out=build/checks/xcheck
 models="checks/models/fakeram_256x64.v checks/models/ICGx1_ASAP7_75t_L.v"
 mkdir -p $out
 
-# Gather the sources; Icarus cannot parse the RTL's implication properties, so a copy drops them
+# Gather the sources; Icarus cannot parse the RTL's implication properties, so a copy drops each of them up to
+# its semicolon, also where it runs over several lines
 if [[ $kind == rtl ]]; then
     mkdir -p $out/rtl
     sources=""
     for file in $(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"); do
-        sed -E 's|^(\s*)assert property.*$|\1// concurrent assertion left to the bench|' $file > $out/rtl/$(basename $file)
+        perl -0pe 's|^([ \t]*)assert property[^;]*;|$1// concurrent assertion left to the bench|mg' $file > $out/rtl/$(basename $file)
         sources="$sources $out/rtl/$(basename $file)"
     done
     name=rtl

@@ -134,3 +134,17 @@ C13t,2026-12-29,cfb210e,clock tree trial on F13's placement with the split climb
 S4t,2026-12-29,7dd2285,synthesis of the commit check from the order flags and the count registers,,,,,,9056,71776,"all 66 clock gates of the register file kept; bench, coverage and mutants pass; record ""Closure"""
 C14,2026-12-29,67c8375,clock tree (build F14 from an empty folder) with the commit check from order flags and the port-register fixes,-46.8,-254.4,9.2,,,,,"no clock-gate enable among the worst paths; the five endpoints under zero are lane captures of u_pixel_stream.beat_row_sel[0]_reg; one gate of 15 registers lifted two chain buffers; 318 port registers beyond sign-off's 47.2 ps at SS (148 late in the free-running group up to +79.7 ps, 170 early in the prefetcher down to -66.6 ps), so F14 was stopped here; record ""Closure"""
 G17,2026-12-29,67c8375,global route of C14 (F14's tree) alone,8.6,0.0,15.0,0,,,,"repair rounds -14.4, +2.2 and +8.9 ps at SS (G14: +2.9 ps); worst endpoints lane captures (u_lane1.diff21[15]_reg/D); no clock-gate enable among them; 3,141 s; not routed further; record ""Closure"""
+S5,2026-12-30,39f9c94,synthesis of the three port mends (build F15 from an empty folder),,,,,,9071,71977,"line-0 job first and start-of-frame withdrawal, saturating line count, STATUS.7 cleared at a run's start; outline of RTL freeze kept at 56.1% starting utilization; record ""Closure"", thirteenth pass"
+C15,2026-12-30,39f9c94,clock tree (build F15),-38.5,-265.3,5.7,,,,,"157 port registers over sign-off's 47.2 ps at SS in the flow's report (+76.3 ps at u_pixel_stream.active_reg); clock check on the estimate: free-running group 73.9 ps against 60 ps, port registers up to +68.8 ps; every other group within budget; 1,876 s"
+CT20,2026-12-30,39f9c94,clock-tree trial on C15: late leaves climb one level (script outside the flow; 4 threads),,,,,,,,"36 climbs; 80 port registers over at SS, worst +64.6 ps; not committed"
+CT21,2026-12-30,39f9c94,clock-tree trial on C15: CT20 with the register-level gates' nets,,,,,,,,"45 climbs; 32 over, worst +58.9 ps; not committed"
+CT22,2026-12-30,39f9c94,clock-tree trial on C15: the free-running group's late leaves from 40 ps above its earliest,-75.1,-1436.7,-30.2,,,,,"183 climbs; 0 over in the flow's report (worst +37.4 ps); the clock check reads +48.5 ps, the free-running group at 59.5 ps and 73 tree pins over 60 ps of slew at SS (125.7 ps); not committed"
+CT23,2026-12-30,39f9c94,clock-tree trial on C15: CT22 with a 3.5% port aim and no climb over 50 ps of slew,,,,,,,,"25 climbs; 158 over, worst +78.9 ps; not committed"
+CT24,2026-12-30,39f9c94,clock-tree trial on C15: climbs up to 80 ps of slew then the tree's slew repair (3.5% aim),,,,,,,,"56 climbs, 4 drivers sized and 4 nets split; 107 over, worst +64.9 ps; not committed"
+CT25,2026-12-30,39f9c94,clock-tree trial on C15: CT24 at the 4% aim,-54.5,-1672.3,-26.0,,,,,"57 climbs; 107 over, worst +65.0 ps; not committed"
+CT26,2026-12-30,39f9c94,clock-tree trial on C15: CT22 followed by the tree's slew repair,-43.6,-893.4,-31.8,,,,,"183 climbs, 2 drivers sized and 5 nets split; 111 over, worst +73.8 ps: the splits undo the climbs; not committed"
+G18,2026-12-30,39f9c94,global route (build F15),-1.5,-3.2,15.0,0,,,,"repair rounds -9.1, -1.5 and +7.6 ps at SS on the flow constraints; func SS mode report -1.5 ps; 2,898 s"
+R13,2026-12-30,39f9c94,detailed route (build F15),-26.2,,-1.9,,0,,,"extracted; worst u_lane0.diff10[16]_reg/D; 0 violations; 3,000 s at 10 threads"
+V18,2026-12-30,39f9c94,threshold-voltage ECO (build F15),11.1,0.0,6.1,,,,,"51 swaps (36 setup at SS, 15 hold) in 1,260 s; flow's mode reports"
+F15,2026-12-30,39f9c94,final database (clean-checkout make signoff SIGNOFF_ARGS=--release from an empty folder),11.1,0.0,6.1,,0,11044,,"the three port mends with the flow of 67c8375; 02:18 to 06:08 UTC; 59.5% placed utilization, SLVT 15.6%; record ""Closure"", thirteenth pass"
+SO16,2026-12-30,39f9c94,sign-off of F15 (inside make signoff),11.1,,6.1,,0,,,"SIGNOFF FAIL: 27 passed; failed clocks (port skew +86.7 ps at SS, 193 of 406 over; +66.4 TT, +54.0 FF) and goals (the setup-margin pending row, met at +11.06 ps, to be removed); 95.956 mW; IR VSS 1.54%, VDD 1.34%; project checks: clock-check (free-running 85.7 ps at SS) and estimate-check (43.8 ps) fail, xcheck did not compile the RTL (mended after)"

@@ -9,13 +9,35 @@ ASAP7 at 1.06 GHz with fourteen `fakeram_256x64` macros.
 
 ![Final block](doc/figures/final.png)
 
-*The final database of run F8 of runs/runs.csv (the seventh build: the clock tree balanced by register
-group, detailed route R7 and the threshold-voltage ECO V8), fill and decap left out: twelve corner banks in
-facing pairs on the west, the two working banks on the east, the blend spine between the corner-bank rows
-and the pixel lanes along the south. Flops are blue, buffers orange, clock gates red, other logic green.
-`make figure-final` drew it from F8's DEF.*
+*The final database of run F15 of runs/runs.csv (the layout of the three port mends, commit 39f9c94), fill
+and decap left out: twelve corner banks in facing pairs on the west, the two working banks on the east, the
+blend spine between the corner-bank rows and the pixel lanes along the south. Flops are blue, buffers orange,
+clock gates red, other logic green. `flow/figure.py` (`make figure-final`) drew it from F15's DEF.*
 
-**Status: release 1.1, signed off, every project check passing.** Release 1.1 is the final database of
+**Status: `main` mends three defects at the ports, and its layout F15 is not signed off.** Release 1.1
+has three defects that `main` mends in the RTL (*Yardang-LSC specification*, RTL freeze): under lines of
+fewer than 80 beats, or a stream of start-of-frame beats, a new grid never swapped in; lines past y = 8,192
+took the gains of the top grid rows again; and a refused BIST start cleared `STATUS.7`. Each has a bench run
+that fails on the RTL before the mend (`short_lines`, `tall_frame`, `bist_refused`, run by `make bench-runs`).
+F15 is a clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit 39f9c94 with an empty build folder
+(record "Closure", *Thirteenth pass*):
+
+```
+SIGNOFF FAIL yardang_lsc (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+F15 meets the block's setup and hold margins, +11.1 ps at SS and +6.1 ps at FF, and every limit of the
+specification but one: 193 of its 406 port registers lie beyond sign-off's 47.2 ps from the mean clock
+arrival (+86.7 ps at SS), all in the free-running group, whose skew (85.7 ps at SS) also fails the project's
+clock check against the 60 ps budget. The tree's group balance raises that group to its latest leaves, and
+that is the next cause to fix. The goals failure is the pending row of the setup margin, which F15 meets, so
+the row is removed. The port skew, the clock check and the estimate check (43.8 ps) are rows of
+`signoff/pending`. Every other sign-off check and project check passes. The four-state check did not
+compile the RTL in F15's run, since it dropped only the first line of each assertion and two of the register
+file's run over two lines; it now drops each whole assertion, and passes on the RTL and on F15's final
+netlist.
+
+**Release 1.1 stays the signed-off release, with the three defects above.** Release 1.1 is the final database of
 run F8 (the seventh build: the clock tree balanced by register group, detailed route R7 and the
 threshold-voltage ECO V8), built from a clean checkout of commit 98637ee (tag `release-1.1`) with an empty
 build folder and judged by `signoff run signoff/yardang_lsc.toml --release` (run REL2, record "Release
@@ -71,7 +93,7 @@ build yet. F14, a clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit
 its tree stage: no clock-gate enable is among its worst paths any more (setup -46.8 ps at SS on the tree,
 against -61.4 ps on F12's), but 318 port registers lie beyond sign-off's 47.2 ps from the mean arrival,
 the free-running group's late and the prefetcher's early, which the tree's group balance does not align
-with the mean. That is the next cause to fix.
+with the mean. F15 shows the same cause with the port mends, all of its port registers late.
 Release 1.0 (tag `release-1.0`, run F4) left the clock check open, with five groups over the skew budget. The RTL was frozen
 at commit b7f9e29; the one change since, to the commit check, is in *Yardang-LSC specification*, RTL freeze.
 
@@ -79,27 +101,27 @@ at commit b7f9e29; the one change since, to the commit check, is in *Yardang-LSC
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS with OCV, setup | 0.943 ns, slack >= 0; block's margin >= +10 ps at SS | release 1.1: +1.4 ps at SS (+108.5 ps at TT, +153.8 ps at FF), margin not met; candidate F11: +6.1 ps at SS (+131.5, +182.9 ps), margin not met (F9: +11.6 ps, met) | REL2 on F8, 98637ee; SO13 and SO14 on F11, 7bb984e |
-| hold at SS, TT and FF | slack >= 0; block's margin >= +5 ps | release 1.1: +1.7 ps at FF, +6.6 ps at TT, +6.0 ps at SS (+10.7 ps in func), in func and shift, margin not met at FF; F11: +6.0 ps at FF, +12.2 ps at TT, +16.2 ps at SS, in func and shift, margin met | REL2 on F8, 98637ee; SO13 and SO14 on F11, 7bb984e |
-| port registers against the mean clock arrival | within 47 ps | pass (sign-off), worst 25.6 ps at SS; F11: pass, worst 25.3 ps at SS | REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
-| clock-pin slew at TT | <= 60 ps | 42.0 ps at register and macro clock pins; 52.3 ps at clock-tree buffer inputs, none over 60 ps (project's clock check); F11: 40.7 ps at clock pins, 54.6 ps at tree buffer inputs, none over 60 ps (F9 had one tree pin at 60.1 ps) | REL2 on F8, 98637ee; SO13 and `make clock-check` on F11, 7bb984e |
-| clock skew per register group at SS | <= 60 ps (macro groups 30 ps); block's margin 5 ps inside, <= 55 ps (25 ps) | F8: row setup 59.7, blend 51.5, lane 47.3, free-running 44.4, tracker 43.1, prefetch 43.1 ps; corner-bank macros 17.4 ps. F11: free-running 53.6, row setup 52.4, blend 42.8, prefetch 40.7, tracker 36.9, lane 30.1 ps; macros 13.1 ps, limit and margin met at SS, TT and FF in both modes (F9: row setup 57.7 ps) | `make clock-check` on F8 (98637ee) and F11 (7bb984e) |
-| global route's setup estimate against the extracted route, 20 worst endpoints at SS | block's own: within 10 ps each | F8's build: 12 to 51 ps apart on all 20 (G9 against R7); F9's: 8 of 20 within 10 ps, worst 29.4 ps (G11 against R8); F11's: none within 10 ps, worst 66.8 ps (G13 against R10), open | `make estimate-check` on F11's build, 7bb984e |
-| slew and capacitance | Liberty and SDC | release 1.1: pass, no pin over its limit at SS, TT or FF; F11: pass, worst 290.9 ps at SS against 320 ps (F9 had 30 pins over it) | REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
-| pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput`, 05793f5 |
-| pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench, 05793f5 |
-| full re-blend | <= 924 cycles | 889 cycles | bench `full_load`, 05793f5 |
-| standard cells | about 50,000 (size check <= 100,050) | 71,056 at synthesis, 77,838 logic cells in the final database; F11: 80,073 | REL2 on F8, 98637ee; `make vt-check` on F11 |
-| starting utilization, aspect | 56%, about 3:2 | 55.6% (flow estimate 56.0%), core 230.256 x 153.360 um (1.50); 58.6% final (F11: 59.3%) | `make util-check` on F8 (98637ee) and F11 (7bb984e) |
-| SLVT share of cells | <= 32% | 16.5% of logic cells (12,809 of 77,838); F11: 16.0% (12,833 of 80,073) | `make vt-check` on F8 (98637ee) and F11 (7bb984e) |
-| scan chains | 40, <= 250 flops, shift passes | 40, longest 226; every chain shifts on the final netlist | F8 (98637ee), `make scan-check` |
-| partial-load and idle power against full load | <= 55%, <= 15% | 30.0%, 12.6% (final netlist, extracted wires, TT); F11: 30.1%, 12.6% | `make power-ratio` on F8 (98637ee) and F11 (7bb984e) |
-| power at full load | reported | 95.817 mW with the macros' Liberty (sign-off); 22.61 mW with each macro at 3 mW while enabled (hand-off report); F11: 96.107 mW (sign-off), 22.90 mW (hand-off) | REL2 on F8, 98637ee; `make handoff-power` on F8; SO13 on F11 |
-| static IR drop at full load | <= 2.4% | VSS 1.71%, VDD 1.34% (sign-off); VSS 0.96%, VDD 0.86% with the hand-off power, 1.19% and 1.07% at 1.25 times it; F11: VSS 1.74%, VDD 1.34% (sign-off); maps of F8 in `doc/figures/ir_vdd.png` and `ir_vss.png` (`make ir-maps`) | REL2 on F8, 98637ee; `make handoff-power` on F8 |
-| DRC, LVS, antenna | clean | DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | REL2 on F8, 98637ee |
-| line and branch coverage | >= 90% | 99.7% lines, 99.6% branches | sign-off `coverage`, in CI |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | REL2, in CI |
-| memory BIST on the final netlist | passes | passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | REL2 on F8, 98637ee |
+| core clock at SS with OCV, setup | 0.943 ns, slack >= 0; block's margin >= +10 ps at SS | F15: +11.1 ps at SS (+126.2 ps at TT, +175.4 ps at FF), margin met; release 1.1: +1.4 ps at SS, margin not met; candidate F11: +6.1 ps at SS | SO16 on F15, 39f9c94; REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
+| hold at SS, TT and FF | slack >= 0; block's margin >= +5 ps | F15: +6.1 ps at FF, +13.0 ps at TT, +19.4 ps at SS, in func and shift, margin met; release 1.1: +1.7 ps at FF, margin not met; F11: +6.0 ps at FF | SO16 on F15, 39f9c94; REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
+| port registers against the mean clock arrival | within 47 ps | F15: fail, +86.7 ps at SS (193 of 406 over), +66.4 ps at TT, +54.0 ps at FF, all late, in `signoff/pending`; release 1.1: pass, worst 25.6 ps at SS; F11: pass, 25.3 ps | SO16 on F15, 39f9c94; REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
+| clock-pin slew at TT | <= 60 ps | F15: 36.3 ps at clock pins (sign-off), 48.5 ps at tree buffer inputs, none over 60 ps; release 1.1: 42.0 ps and 52.3 ps; F11: 40.7 ps and 54.6 ps | SO16 and `make clock-check` on F15, 39f9c94; REL2 on F8, 98637ee; F11, 7bb984e |
+| clock skew per register group at SS | <= 60 ps (macro groups 30 ps); block's margin 5 ps inside, <= 55 ps (25 ps) | F15: free-running 85.7 ps (62.3 ps at TT), over the budget; row setup 55.3, lane 40.6, tracker 34.0, blend 31.7, prefetch 28.2 ps; corner-bank macros 12.2 ps (project's clock check fails, in `signoff/pending`). F8: row setup 59.7, free-running 44.4 ps. F11: free-running 53.6, row setup 52.4 ps, limit and margin met | `make clock-check` on F15 (39f9c94), F8 (98637ee) and F11 (7bb984e) |
+| global route's setup estimate against the extracted route, 20 worst endpoints at SS | block's own: within 10 ps each | F15's build: 19 of 20 beyond 10 ps, worst 43.8 ps (G18 against R13), open; F11's: none within 10 ps, worst 66.8 ps; F9's: 8 of 20 within 10 ps | `make estimate-check` on F15's build, 39f9c94; F11's, 7bb984e |
+| slew and capacitance | Liberty and SDC | F15: pass, no pin over its limit at SS, TT or FF; release 1.1: pass; F11: pass, worst 290.9 ps at SS against 320 ps | SO16 on F15, 39f9c94; REL2 on F8, 98637ee; SO13 on F11, 7bb984e |
+| pixels per cycle, sustained | >= 2.0 | 2.000 | bench `throughput` in SO16, 39f9c94 |
+| pixel latency, input port to output port | <= 10 cycles, no spread | 9 cycles in every run | bench in SO16, 39f9c94 |
+| full re-blend | <= 924 cycles | 889 cycles | bench `full_load` in SO16, 39f9c94 |
+| standard cells | about 50,000 (size check <= 100,050) | F15: 71,946 at synthesis (sign-off's count), 81,491 logic cells in the final database; release 1.1: 71,056 and 77,838 | SO16 and `make vt-check` on F15, 39f9c94; REL2 on F8, 98637ee |
+| starting utilization, aspect | 56%, about 3:2 | F15: 55.8% (flow estimate 56.1%), core 230.256 x 153.360 um (1.50), 59.5% final; release 1.1: 55.6%, 58.6% final | `make util-check` on F15 (39f9c94) and F8 (98637ee) |
+| SLVT share of cells | <= 32% | F15: 15.6% of logic cells (12,674 of 81,491); release 1.1: 16.5% (12,809 of 77,838) | `make vt-check` on F15 (39f9c94) and F8 (98637ee) |
+| scan chains | 40, <= 250 flops, shift passes | F15: 40, longest 227; every chain shifts on the final netlist; release 1.1: 40, longest 226 | `make scan-check` on F15 (39f9c94) and F8 (98637ee) |
+| partial-load and idle power against full load | <= 55%, <= 15% | F15: 30.3%, 12.9% (final netlist, extracted wires, TT); release 1.1: 30.0%, 12.6% | `make power-ratio` on F15 (39f9c94) and F8 (98637ee) |
+| power at full load | reported | F15: 95.956 mW with the macros' Liberty (sign-off), 22.70 mW with each macro at 3 mW while enabled (hand-off report); release 1.1: 95.817 mW and 22.61 mW | SO16 and `make handoff-power` on F15, 39f9c94; REL2 on F8, 98637ee |
+| static IR drop at full load | <= 2.4% | F15: VSS 1.54%, VDD 1.34% (sign-off), maps of F15 in `doc/figures/ir_vdd.png` and `ir_vss.png` (`make ir-maps`); release 1.1: VSS 1.71%, VDD 1.34% | SO16 on F15, 39f9c94; REL2 on F8, 98637ee |
+| DRC, LVS, antenna | clean | F15 and release 1.1: DRC and LVS pass (DRC on 77 of 384 windows; LVS traces metal and vias, ASAP7 has no deck); sign-off reports its antenna check as not applicable | SO16 on F15, 39f9c94; REL2 on F8, 98637ee |
+| line and branch coverage | >= 90% | 99.7% lines, 99.3% branches (the new line count's stop is reached only by `tall_frame`, outside sign-off's runs) | sign-off `coverage` in SO16, 39f9c94, and in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20; survivor 92 (prefetch gate held on) is caught by `make gate-check`, which sign-off does not count | SO16 on 39f9c94, in CI |
+| memory BIST on the final netlist | passes | F15 and release 1.1: passes (sign-off `gatesim`); a stuck bit planted in macro 5 fails it on that macro alone (`make gate-check`) | SO16 on F15, 39f9c94; REL2 on F8, 98637ee |
 
 ## Using the repository
 
@@ -109,7 +131,7 @@ Python 3 (standard library only). The flow reads the ASAP7 platform of the insta
 from `$FLOW_HOME/platforms/asap7` at run time and copies none of its files.
 
 The test command is `make ci`. It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the model's self-checks, the flow through global placement and scan stitching with its constraint,
+checks, the bench runs beyond sign-off's list of twelve (`make bench-runs`), the model's self-checks, the flow through global placement and scan stitching with its constraint,
 macro and supply checks, the sign-off command's early run on the placed database, and the floorplan and
 scan check. `.ci/run` installs what is missing and calls it.
 
@@ -119,7 +141,8 @@ scan check. `.ci/run` installs what is missing and calls it.
 | `make synth`, `floorplan`, `place` | the flow up to a stage; each stage is redone only when the content of its inputs changes |
 | `make cts`, `global_route`, `route`, `vt`, `final`, `gds` | clock tree, routing, the threshold-voltage ECO on the routed database, the final database and netlist, and GDS (the final database comes from the threshold-voltage ECO, and `FINAL_SOURCE=5_route` takes the route as it is; the tree stage balances each register group to the skew budget, and `CLOCK_BALANCE=0` takes release 1.0's tree stage instead) |
 | `make handoff` | LEF, late and early Liberty per corner, SPEF, SDC per mode and netlist for chip integration, with the LEF and timing-model checks, and power and IR drop per workload (see *Yardang-LSC integration guide*) |
-| `make checks` | the project's own checks (four-state simulation, scan shift, Vt mix, utilization, chains, clock skew against the specification's budget less the block's 5 ps margin and clock slew, power ratios, clock-gate enables and a planted BIST fault, and global route's setup estimate against the extracted route) |
+| `make bench-runs` | the bench's runs beyond sign-off's list of twelve, `short_lines`, `tall_frame` and `bist_refused`, on the RTL, each of which must end BENCH PASS |
+| `make checks` | the project's own checks (the bench runs above, four-state simulation, scan shift, Vt mix, utilization, chains, clock skew against the specification's budget less the block's 5 ps margin and clock slew, power ratios, clock-gate enables and a planted BIST fault, and global route's setup estimate against the extracted route) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run beside the hand-off and project checks, each with its own log in `build/yardang_lsc/logs`, and the drop maps from the sign-off run; every stage's wall time goes to `build/yardang_lsc/reports/stage_times.txt` |
 | `make ir-maps` | the `VDD` and `VSS` drop maps in `doc/figures` from the last sign-off run's static IR check (`IR_MAP_RUN` names the run in the picture) |
 | `make model-test`, `make cases` | the reference model's self-checks, and the generated test cases |
