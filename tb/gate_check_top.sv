@@ -19,8 +19,8 @@ module gate_check_top;
   localparam int WORKING = 7;
 
   // Longest work after its cause: a re-blend takes at most 924 cycles, a line-0 job at most 78 and a BIST
-  // run about 5,130. The specification estimates a tracker computation at about 30 cycles, but its serial
-  // search over 32 zoom breakpoints takes longer, so the tracker gets a bound of its own.
+  // run about 5,130. A tracker computation takes at most 85 cycles (specification, Lens tracking), and the
+  // tracker gets a bound of its own.
   localparam longint TRACK_CYCLES = 128;
   localparam longint SETTLE_CYCLES = 1200;
   localparam longint BIST_CYCLES = 6000;
