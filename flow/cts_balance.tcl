@@ -540,7 +540,12 @@ for {set round 1} {$round <= 5} {incr round} {
 pad_clock_cells
 detailed_placement
 
-# Trim the delay chains that the tree builder added where the registers behind a chain arrive late
+# Trim the delay chains that the tree builder added where the registers behind a chain arrive late. A chain is
+# a run of delay buffers that each drive one load; it starts below a buffer that is not a delay buffer or that
+# drives several loads, since the tree builder also branches its chains: on C15 a 9-buffer chain
+# (delaybuf_85 to 93) below the branching delaybuf_94, ahead of the pixel-stream gate and the shadow registers,
+# was never trimmed, and the free-running group entered the balance 119 ps wide with its latest registers 110
+# ps after the mean arrival (trial P1 on C16's tree: 67 ps wide, port registers 0 over the limit at the tree)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -586,7 +591,15 @@ set chains {}
 foreach inst [$block getInsts] {
     if {![delay_buffer $inst]} continue
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [delay_buffer [$driver getInst]]} continue
+    if {$driver ne "NULL" && [delay_buffer [$driver getInst]]} {
+        set fanout 0
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+                incr fanout
+            }
+        }
+        if {$fanout == 1} continue
+    }
     set chain [list $inst]
     while {1} {
         set loads {}
@@ -742,7 +755,11 @@ puts "port registers: [lift_late_port_gates [expr {0.04 * $clock_period}] 3] gat
 # 15 to 22 ps at SS, since the group holds the pixel output's port registers, which F11 clocked up to 17.9 ps
 # after the mean arrival against sign-off's 47.2 ps (5% of the period); two BUFx8 moved the group 35.3 ps
 # (trial C11t), one 10.1 ps. Tried in turn: one buffer of each size, then a BUFx8 ahead of one of each size; the
-# first in the window stays, else the one nearest 18.5 ps below 22 ps
+# first in the window stays, else the one nearest 18.5 ps below 22 ps. No shift may take the group's port
+# registers more than 3% of the period after the mean arrival, which leaves the route 2% below sign-off's 5%
+# (F15's route read its port registers about 10 ps later than its tree did). With the chains behind branches
+# trimmed, the pixel-stream registers launch within 30 ps of the mean and the group's port registers stand 27
+# ps after it before any shift (trial P1), so the group may keep no shift at all
 set lane_gate [$block findInst u_cg_lane.u_icg]
 if {$lane_gate eq "NULL"} {
     utl::error FLW 25 "clock gate u_cg_lane.u_icg is missing"
@@ -775,8 +792,39 @@ proc lane_buffer_remove {inst} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
+# Return 1 where a clock pin's path from the root passes a given gate
+proc behind_gate {pin gate_name} {
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 80} {incr depth} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[$inst getName] eq $gate_name} {
+            return 1
+        }
+        set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$iterm eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+# The latest of some clock pins after the mean arrival at SS
+proc latest_after_mean {pins} {
+    set mean [mean_clock_arrival clk slow]
+    return [expr {[tcl::mathfunc::max {*}[lmap pin $pins {clock_pin_arrival $pin slow}]] - $mean}]
+}
+set lane_ports [lmap pin [port_register_clock_pins] {
+    if {[behind_gate $pin [$lane_gate getName]]} {set pin} else continue
+}]
 set lane_sizes {BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set lane_before [lane_group_arrival $lane_gate]
+set lane_port_limit [expr {0.03 * $clock_period}]
+set lane_port_before [expr {[llength $lane_ports] ? [latest_after_mean $lane_ports] : 0.0}]
+puts [format "lane group: %d port registers, the latest %.1f ps after the mean arrival at SS, limit %.1f ps" \
+    [llength $lane_ports] $lane_port_before $lane_port_limit]
 set lane_best ""
 set lane_chosen ""
 foreach plan [concat [lmap size $lane_sizes {list $size}] [lmap size $lane_sizes {list BUFx8_ASAP7_75t_L $size}]] {
@@ -786,11 +834,13 @@ foreach plan [concat [lmap size $lane_sizes {list $size}] [lmap size $lane_sizes
         lappend added [lane_buffer_add $lane_gate $master lane_shift_[incr index]]
     }
     set shift [expr {[lane_group_arrival $lane_gate] - $lane_before}]
-    puts [format "lane group: %s moves its mean arrival at SS by %.1f ps from %.1f ps" [join $plan " then "] $shift \
-        $lane_before]
+    set port_after [expr {[llength $lane_ports] ? [latest_after_mean $lane_ports] : 0.0}]
+    puts [format "lane group: %s moves its mean arrival at SS by %.1f ps from %.1f ps, port registers to %.1f ps after the mean" \
+        [join $plan " then "] $shift $lane_before $port_after]
     foreach inst [lreverse $added] {
         lane_buffer_remove $inst
     }
+    if {$port_after > $lane_port_limit} continue
     if {$shift >= 15.0 && $shift <= 22.0} {
         set lane_chosen $plan
         break
@@ -803,13 +853,13 @@ if {$lane_chosen eq "" && $lane_best ne ""} {
     set lane_chosen [lindex $lane_best 0]
 }
 if {$lane_chosen eq ""} {
-    utl::error FLW 26 "no lane-group shift of 22 ps or less"
+    puts "lane group: no shift keeps its port registers within the limit, so the group keeps its balanced arrival"
 }
 set index 0
 foreach master [lreverse $lane_chosen] {
     lane_buffer_add $lane_gate $master lane_shift_[incr index]
 }
-puts [format "lane group: kept %s, %.1f ps at SS" [join $lane_chosen " then "] \
+puts [format "lane group: kept %s, %.1f ps at SS" [expr {[llength $lane_chosen] ? [join $lane_chosen " then "] : "no buffer"}] \
     [expr {[lane_group_arrival $lane_gate] - $lane_before}]]
 pad_clock_cells
 detailed_placement
