@@ -923,8 +923,10 @@ within 38.9 ps of the mean at SS, but five register groups were over budget at S
 
 The flow's tree stage now balances each group (``flow/cts_balance.tcl``, record "Closure", *Seventh pass*
 to *Tenth pass*): it repairs every tree pin's slew to 50 ps at SS on the flow's estimate of the clock
-wires, then pads each register group to a window of 38 ps (10 ps for a macro group) with buffers ahead of
-its early subtrees. The threshold-voltage ECO keeps an SLVT swap of a clock cell only while every register
+wires, trims the tree builder's delay chains (each run of single-load delay buffers, below the root, a
+tree buffer or a branching delay buffer) where the registers behind them arrive after the mean, then pads
+each register group to a window of 38 ps (10 ps for a macro group) with buffers ahead of its early
+subtrees. The threshold-voltage ECO keeps an SLVT swap of a clock cell only while every register
 below it stays within its group's budget less the 5 ps margin and 1 ps. On run F11's extracted wires (the
 release 1.2 candidate) every group is within its budget and its margin at SS, TT and FF in both modes: at
 SS free-running 53.6 ps, row setup 52.4 ps, blend 42.8 ps, prefetch 40.7 ps, tracker 36.9 ps, lane
@@ -932,16 +934,18 @@ SS free-running 53.6 ps, row setup 52.4 ps, blend 42.8 ps, prefetch 40.7 ps, tra
 clock-tree pin is over 60 ps at TT (worst 54.6 ps). Release 1.1 (run F8) had row setup at 59.7 ps.
 ``CLOCK_BALANCE=0`` builds release 1.0's tree instead.
 
-One group is clocked late on purpose. After the balance the tree stage puts one buffer between
+One group may be clocked late on purpose. After the balance the tree stage can put one buffer between
 ``u_cg_lane.u_icg`` and its loads, so that the whole lane group (both lanes and the pixel output) is
-clocked 15 to 22 ps later at SS on the flow's estimate: a ``BUFx4`` and 16.4 ps from F12 on. The lane
-registers capture the row-select and position broadcasts from the free-running pixel-stream registers,
-which launch behind the tree builder's delay chain, and on F11 all three endpoints under the setup margin
-at SS were such captures. Every path out of the group had 173 ps or more at SS, and the group moves as a
-whole, so its own skew does not change. The shift is bounded by the pixel output's port registers, which
-belong to the group and must stay within 5% of the period (47.2 ps) of the mean arrival; two ``BUFx8``
-(35.3 ps, trial C11t) would have taken them to about +48 ps at SS on F11's arrivals. Paths into the group
-lose the same hold, which the tree stage and global route repair as any other.
+clocked 15 to 22 ps later at SS on the flow's estimate. The lane registers capture the row-select and
+position broadcasts from the free-running pixel-stream registers, and on F11, where those launched behind
+the tree builder's delay chain, all three endpoints under the setup margin at SS were such captures. The
+group moves as a whole, so its own skew does not change, and paths into it lose the same hold, which the
+tree stage and global route repair as any other. The shift is kept only where the pixel output's port
+registers, which belong to the group, stay within 3% of the period (28.3 ps) after the mean arrival at SS
+on the flow's estimate, so that the route keeps 2% below the 5% limit (47.2 ps). Since the tree stage
+trims the delay chains below branching delay buffers too (run F16 on), the pixel-stream registers launch
+within 30 ps of the mean, the group's port registers stand about 29 ps after it before any shift, and the
+group keeps no shift.
 
 
 Test

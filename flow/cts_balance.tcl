@@ -741,9 +741,14 @@ lassign [repair_clock_slew $clock_slew_limit 2] sized split_nets
 puts "clock slew after the balance: $sized drivers sized up, $split_nets nets split"
 
 # Late port registers after the balance and its slew repair: split buffers climb their branch, then gates their
-# delay chain (procedures at the top of this script)
-puts "port registers: [hang_late_port_splits [expr {0.04 * $clock_period}]] taps climbed"
-puts "port registers: [lift_late_port_gates [expr {0.04 * $clock_period}] 3] gate moves up their delay chains"
+# delay chain (procedures at the top of this script), while a port register stays more than 3% of the period
+# after the mean arrival, which leaves the route 2% below sign-off's 5%. On C17 the slew repair after the
+# balance put the pixel-stream port registers behind clock_slew_16 and 17 at +32.6 ps, and global route read
+# them at +44.0 ps against 47.2 ps; at 3% both buffers climb one tap and those registers come to +7.5 ps at
+# most, with no tree pin newly over 50 ps of slew (trial CT30)
+set port_aim [expr {0.03 * $clock_period}]
+puts "port registers: [hang_late_port_splits $port_aim] taps climbed"
+puts "port registers: [lift_late_port_gates $port_aim 3] gate moves up their delay chains"
 
 # Clock the lane group later, as a whole, by a buffer on its gate's output. The lane registers capture the row
 # select and position broadcasts from the free-running pixel-stream registers, which launch behind the tree's
