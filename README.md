@@ -9,33 +9,30 @@ ASAP7 at 1.06 GHz with fourteen `fakeram_256x64` macros.
 
 ![Final block](doc/figures/final.png)
 
-*The final database of run F15 of runs/runs.csv (the layout of the three port mends, commit 39f9c94), fill
+*The final database of run F16 of runs/runs.csv (the port mends with the branched-chain trim, commit 1ed1f32), fill
 and decap left out: twelve corner banks in facing pairs on the west, the two working banks on the east, the
 blend spine between the corner-bank rows and the pixel lanes along the south. Flops are blue, buffers orange,
-clock gates red, other logic green. `flow/figure.py` (`make figure-final`) drew it from F15's DEF.*
+clock gates red, other logic green. `flow/figure.py` (`make figure-final`) drew it from F16's DEF.*
 
-**Status: `main` mends three defects at the ports, and its layout F15 is not signed off.** Release 1.1
+**Status: `main` mends three defects at the ports; its layout F16 is not signed off yet.** Release 1.1
 has three defects that `main` mends in the RTL (*Yardang-LSC specification*, RTL freeze): under lines of
 fewer than 80 beats, or a stream of start-of-frame beats, a new grid never swapped in; lines past y = 8,192
 took the gains of the top grid rows again; and a refused BIST start cleared `STATUS.7`. Each has a bench run
 that fails on the RTL before the mend (`short_lines`, `tall_frame`, `bist_refused`, run by `make bench-runs`).
-F15 is a clean-checkout `make signoff SIGNOFF_ARGS=--release` of commit 39f9c94 with an empty build folder
-(record "Closure", *Thirteenth pass*):
 
-```
-SIGNOFF FAIL yardang_lsc (not signed off): 27 passed; failed: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
-```
+F16 is `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit 1ed1f32, with its build folder
+seeded by this machine's synthesis and placement of the same inputs (record "Closure", *Fourteenth pass*).
+Its tree stage now trims the tree builder's delay chains below branching delay buffers, which F15's never
+did, and F16's port registers stand within +34.4 ps of the mean clock arrival at SS in the flow's final
+report (F15: +86.7 ps in sign-off, 193 of 406 over the 47.2 ps limit). Its sign-off run SO17 had not ended when this was written; every sign-off check that it had judged by then passed, slack, LVS, power, static IR drop and routing among them.
 
-F15 meets the block's setup and hold margins, +11.1 ps at SS and +6.1 ps at FF, and every limit of the
-specification but one: 193 of its 406 port registers lie beyond sign-off's 47.2 ps from the mean clock
-arrival (+86.7 ps at SS), all in the free-running group, whose skew (85.7 ps at SS) also fails the project's
-clock check against the 60 ps budget. The tree's group balance raises that group to its latest leaves, and
-that is the next cause to fix. The goals failure is the pending row of the setup margin, which F15 meets, so
-the row is removed. The port skew, the clock check and the estimate check (43.8 ps) are rows of
-`signoff/pending`. Every other sign-off check and project check passes. The four-state check did not
-compile the RTL in F15's run, since it dropped only the first line of each assertion and two of the register
-file's run over two lines; it now drops each whole assertion, and passes on the RTL and on F15's final
-netlist.
+F16 misses two of the block's own margins: hold at FF in `shift` mode is +3.9 ps against +5 ps (a
+`scan_in[14]` input into `u_lens_capture.pos_zoom[6]_reg`, where the threshold-voltage ECO found no swap),
+and the project's clock check reads the free-running group at 62.8 ps at SS against its 60 ps budget on the
+final database (50.4 ps on the detailed route before the ECO). Setup is +11.0 ps at SS, inside its margin.
+Both misses, the estimate check and the sign-off items that are still open are rows of `signoff/pending`.
+Commit 7300a52 (the port climbs aimed at 3% of the period) came after F16's tree stage and has been judged
+on the tree only (trial CT30).
 
 **Release 1.1 stays the signed-off release, with the three defects above.** Release 1.1 is the final database of
 run F8 (the seventh build: the clock tree balanced by register group, detailed route R7 and the
