@@ -2014,6 +2014,7 @@ module yardang_lsc_tb;
   task automatic run_apb_commit();
     longint stale;
     bit [31:0] data;
+    int late_before;
     int bursts;
     int first_sof;
     int shown;
@@ -2210,9 +2211,23 @@ module yardang_lsc_tb;
     wait_commit_applied();
     settle("ENABLE high again");
 
-    // LATE_BLENDS clears on a write
+    // LATE_BLENDS counts a start of frame accepted while a blend runs, and a write clears it. STATUS.4 is
+    // high before the frame is queued and again after its start-of-frame beat is accepted, with no lens
+    // report between, so one blend ran through that beat
+    reg_read(REG_LATE_BLENDS, data);
+    late_before = data[15:0];
+    lens_cell_report(5, 4, 3, 8, 2, 8);
+    wait_status_bit(ST_BLEND_BUSY, 1'b1, 20000, "blend before a late start of frame");
+    first_sof = sof_count;
+    queue_frame(frame_lines, frame_width, 0, 0);
+    wait (sof_count > first_sof);
+    reg_expect(REG_STATUS, 32'h10, 32'h10, "blend still running after the late start of frame");
+    wait_drain();
+    close_output_frame();
+    reg_expect(REG_LATE_BLENDS, 32'(late_before + 1), 32'h0000_FFFF, "LATE_BLENDS after a late start of frame");
     reg_write(REG_LATE_BLENDS, 32'h0);
     reg_expect(REG_LATE_BLENDS, 32'h0, 32'h0000_FFFF, "LATE_BLENDS after a write");
+    settle("after the late start of frame");
     check_lens_cell("apb_commit");
   endtask
 
